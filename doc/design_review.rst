@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R15 are the faults found there. Rows S1 to S5 are later cases that changed the architecture after the plan was fixed. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A check that does not exist yet is marked "not yet run".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A one-cycle gap in ``sample_valid`` with a valid per stage. EQ3 forms the patterns of symbols 38 and 39 of frame k from decisions 0 and 1 of frame k, because frame k+1 is sliced a cycle late. With a free-running lookup read, E9 pairs a frame with the next frame's table word, and held output registers send the same decisions and updates twice.
+     - high
+     - One frame advance per EQ enables E1 to E11 together in all four EQs. The lookup SRAMs read only at an advance and hold their data, while the refresh write path runs every cycle. Update valids and ``decision_valid`` are qualified by the advance.
+     - bench run gaps
+   * - R2
+     - A pattern with an offset of 24 LSB. Averaging the error measured after the correction settles at 12, so 12 LSB stay uncorrected, or the correction alternates between 0 and -24 on successive refresh passes.
+     - high
+     - The entry first integrated the corrected error. That fix was replaced under S1, and the entry now averages the uncorrected error, which settles on the full offset.
+     - model convergence
+   * - R3
+     - A preload of pattern 0x2A5 (bank 5) reaches U2 in a cycle in which the refresh reads bank 5. It was dropped, no response came, and ``config_in_ready`` stayed low from then on.
+     - high
+     - Only updates are dropped. A configuration access that loses to the refresh waits one cycle in U2.
+     - bench run table_access
+   * - R4
+     - The 7-cycle update bound cannot be seen at partition ports, because acceptance is decided in U2 and the write happens at a bank's pins inside UPD.
+     - medium
+     - The bound is measured by simulation, with monitors on the EQ update ports, the U2 grants and every bank's write pins, for all 64 EQ and bank pairs.
+     - update-latency script, not yet run
+   * - R5
+     - A tap change in traffic. Taps go one register-bus request at a time (at least 8 requests of 4 cycles at 8 taps), so for about 32 frames the EQs use different taps, and one EQ can hold half a set with no main cursor.
+     - medium
+     - Shadow taps in every EQ, and one apply carried with a frame to all four, so all 40 symbols of a frame switch together.
+     - bench run tap_change
+   * - R6
+     - The first frame after reset. Advance-gated history registers ignore a synchronous reset, and the window of a frame that the input never gave is presented when the first real frame arrives, so 40 decisions and 40 updates leave with no input behind them. From a four-state power-up the updates carry unknown patterns and turn the banks, and then the copies, unknown.
+     - high
+     - Reset forces every stage enable on, so history and stage valids clear. A flag cleared by reset holds back the first window until a second frame has arrived, and the first frame is equalized with a zero history.
+     - bench run reset_traffic, and the four-state reset simulation, not yet run
+   * - R7
+     - Shift mode with ``scan_en`` held at 1 on the clock gates' test enable. The flow's timer then passes no clock edge through the gates, so shift hold is never repaired, and a hop between gated groups with 40 ps of skew misses hold at the fast corner by about 16 ps.
+     - medium
+     - The flow's constraints leave ``scan_en`` free. The sign-off modes hold it by case analysis.
+     - shift-mode sign-off at the fast corner, not yet run
+   * - R8
+     - The kit's scan flops have no reset pin, so asynchronously reset control flops cannot be scanned. With a synchronous reset, a handshake can complete at the edge at which the engine resets, so a word is accepted while the logic behind the port is in reset.
+     - medium
+     - Synchronous reset everywhere but the synchronizer. ``config_in_ready``, ``config_out_valid`` and ``decision_valid`` are qualified by the registered reset.
+     - bench run reset_traffic, and the scan chain check, not yet run
+   * - R9
+     - Reset in the middle of a preload packet. The controller, which was not reset, offers the next data word in the first cycle after the sweep, the engine parses it as a header, and every later packet stays misaligned.
+     - medium
+     - Header words carry bit 31. After reset the engine discards words up to the next header and counts them.
+     - bench run reset_traffic
+   * - R10
+     - Macros at the 20.4 um slice pitch leave 12 um gaps, and the top's bands and channels give rows of 4 to 8 um. Rows under 14 um beside a macro get no taps from the flow, and the 400 or so hold buffers of each macro would land in them.
+     - medium
+     - Back-to-back pairs at a 40.8 um pitch in the wide outline, which leaves 24 um gaps. The floorplan script places a tap in every row segment under 14 um, at every level.
+     - CI floorplan check (``scripts/check_floorplan.py``) and early sign-off on each placed level
+   * - R11
+     - Staggered columns in the tall outline. The second column runs 13 um past the 204 um outline, and pulled inside it leaves 4 um gaps. The inner column's M4 pins face the other column's obstructed back, with only vertical M5 above.
+     - medium
+     - Two back-to-back columns near the inner edge, the inner one mirrored so that its pins face a strip of at least 14 um along the inner edge.
+     - CI floorplan check and early sign-off on each placed level
+   * - R12
+     - Boundary pins at both ends of an arm. In the pinwheel an arm's near end faces the die band, so the unregistered path from the previous EQ would detour round the corner through the band.
+     - low
+     - Pins from the previous EQ on the inner edge beside slices 0 and 1, pins to the next EQ at the far end.
+     - CI floorplan check (pin sides), and the seam paths in the flat timing script, not yet run
+   * - R13
+     - Clock insertion split as 380 ps of trunk and 220 ps of partition tree. A tree for a partition of this size is expected to take about 300 ps in this kit, so the partition share is missed, while the trunk needs only about 200 to 250 ps for its route (estimates).
+     - medium
+     - Trunk and ring 280 ps, partition tree 320 ps, margin 50 ps.
+     - clock insertion and skew script, not yet run
+   * - R14
+     - A 20% share for the top on a partition crossing. 142 ps less 21 ps of uncertainty and 32 ps of OCV on the unshared clock paths leaves 9 ps of wire at 80 ps of skew, and a failure at the 120 ps limit.
+     - medium
+     - Each side gets 35% with its own uncertainty, which leaves 30% (213 ps) for wire, skew and OCV. Boundary decisions give 50% to the source and 20% to the receiver.
+     - flat timing script, not yet run
+   * - R15
+     - A mesh fed at one point per bump is expected to drop about 2.7% at a density like this one (the SRAMs and clock alone give about 1.3 W/mm2), against a first top share of 2.25% (estimates).
+     - medium
+     - Feed along the M9 strap segments under each bump, set the mesh pitch from a first IR run, and share the 3% as 2.5% for the top and 0.5% for each partition.
+     - sign-off ir at every level, not yet run
+   * - S1
+     - Adaptation on a stale correction diverges. The entry integrated the error measured after a correction that lags it by up to a refresh pass, so at large steps the loop overshoots and diverges.
+     - high
+     - The update carries the uncorrected error, and the entry is its running average, m = m + (u - m) 2^-step, which converges whatever the refresh delay.
+     - model convergence, model stale correction, bench run bank_storm
+   * - S2
+     - Top port delays without a stated clock reference. The 280, 320 and 390 ps budgets did not say against which clock arrival they count, while the neighbours' clocks can arrive up to 120 ps apart from the lane's port registers.
+     - medium
+     - The delays count from the mean clock arrival at the lane's port registers, and the neighbours must clock their registers within plus or minus 80 ps of it (Design specification and Integration notes).
+     - flat check over the neighbours' arrival range, not yet run
+   * - S3
+     - Reset asserted asynchronously reaches synchronous logic without timing, and the port handshakes depend on it untimed, so part of the lane can enter reset a cycle before the rest while a handshake completes.
+     - high
+     - Both edges of ``rst_n`` are synchronized by plain flops. Each level registers the synchronized reset again, and the handshake qualifiers come from that registered reset.
+     - bench run reset_traffic, and the sign-off crossings check, not yet run
+   * - S4
+     - A tap apply that waits for a frame can mix two tap sets. While the apply waits through an idle, the write of a later set reaches the shadow taps before the copy, and the frame takes part of each set.
+     - medium
+     - The apply is answered at once and kept pending. Tap writes are answered BUSY until its window set has left the top.
+     - bench run tap_change
+   * - S5
+     - The frame valid that arrives with its window is too late for every clock gate. It would have to cross a channel and reach the enables of every gate in four partitions within the cycle.
+     - high
+     - ``frame_advance`` comes one cycle ahead of the window and is registered in local copies beside the gates, which enable them in the next cycle.
+     - placed timing of the advance paths, not yet run
+
+The same review recomputed and found sound: the 760-bit update and 71-bit refresh widths, the mapping of patterns onto 128 copy words of eight entries and 16 banks of 64 words, the write at T0+5 within the 7-cycle bound, forwarding from two writes for a two-cycle read-modify-write, the 1,024-cycle refresh pass, the pinwheel geometry with 8 um channels and 10 um bands, slice order kept under R180, utilization of 63.5% (EQ) and 55.8% (UPD) from the outlines, windows of 13 to 18 samples over the range of ``TAPS``, and every level under the sign-off capacity. U5 was estimated at about 10 ps over at the slow corner, and the write moves to T0+6 if its early trial misses.
