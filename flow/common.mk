@@ -1,0 +1,48 @@
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export OR_SEED = 1
+
+# netlist from synthesis, flow constraints
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(DESIGN_NAME)/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_flow.sdc
+
+# libraries, repaired at both corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+# rows keep off the macros by the row halo alone, so the macro placer adds
+# no halo of its own
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export TAP_DISTANCE = 25
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export PIN_LAYER_NORTH_SOUTH = M5
+export PIN_LAYER_EAST_WEST = M4
+export PIN_PITCH_TRACKS = 4
+export SCAN_KEEP_PLAIN = *sync_stage*
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_REPORT_METRICS = 1
+
+# scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_STRIP = 10
+export SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_INVERTER = INVx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_LOCKUP = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_CLOCK = clk

@@ -1,0 +1,106 @@
+FLOW_HOME ?= /opt/orfs/flow
+PNR_EXE ?= $(shell command -v openroad)
+PICTURE_EXE ?= $(shell command -v openroad)
+
+PNR_LEVELS = luteq_eq_wide luteq_eq_tall luteq_upd luteq
+PNR_CORES ?= 8
+# the platform's list, less SDF* so that repair can size the scan flops,
+# and DFFHQx4, the one flop without a scan twin
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+pnr_dir = build/pnr/$(1)
+pnr_results = build/pnr/$(1)/results/asap7/$(1)/base
+pnr_netlist = $(or $(PNR_NETLIST_$(1)),build/synth/$(1)/synth.v)
+pnr_sdc = $(or $(PNR_SDC_$(1)),constraints/$(if $(filter luteq_eq_%,$(1)),luteq_eq,$(1))_flow.sdc)
+pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/pnr/$(1) \
+  NUM_CORES=$(PNR_CORES) \
+  OPENROAD_EXE=$(PNR_EXE) \
+  'DONT_USE_CELLS=$(PNR_DONT_USE)' \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(call pnr_netlist,$(1)) \
+  SDC_FILE=$(CURDIR)/$(call pnr_sdc,$(1))
+
+# stage, the stage before it, and the scripts it runs besides the stock ones
+PNR_STAGES = \
+  2_1_floorplan:1_synth:post_floorplan.tcl,pins.tcl,scan_swap.tcl \
+  2_2_floorplan_macro:2_1_floorplan:macro_place.tcl \
+  2_3_floorplan_tapcell:2_2_floorplan_macro:tapcell.tcl \
+  2_4_floorplan_pdn:2_3_floorplan_tapcell:PDN \
+  3_1_place_gp_skip_io:2_floorplan: \
+  3_2_place_iop:3_1_place_gp_skip_io: \
+  3_3_place_gp:3_2_place_iop:scan_stitch.tcl \
+  3_4_place_resized:3_3_place_gp: \
+  3_5_place_dp:3_4_place_resized:
+
+stage_field = $(word $(2),$(subst :, ,$(1)) _)
+stage_scripts = $(addprefix flow/scripts/,$(subst $(comma), ,$(word 3,$(subst :, ,$(1)))))
+comma := ,
+
+PNR_PDN_luteq_eq_wide = pdn_eq.tcl
+PNR_PDN_luteq_eq_tall = pdn_eq.tcl
+PNR_PDN_luteq_upd = pdn_upd.tcl
+PNR_PDN_luteq = pdn_top.tcl
+
+define pnr_stage
+$(call pnr_results,$(1))/$(call stage_field,$(2),1).odb: \
+    $(call pnr_results,$(1))/$(call stage_field,$(2),2).odb $(call stage_scripts,$(2))
+	$$(call pnr_make,$(1)) do-$(call stage_field,$(2),1)
+endef
+
+define pnr_level
+$(call pnr_results,$(1))/1_synth.odb: $(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) \
+    flow/$(1)/config.mk flow/common.mk
+	mkdir -p $$(@D)
+	cp $(call pnr_netlist,$(1)) $$(@D)/1_2_yosys.v
+	cp $(call pnr_sdc,$(1)) $$(@D)/1_2_yosys.sdc
+	$$(call pnr_make,$(1)) do-1_synth
+
+$(foreach stage,$(subst PDN,$(PNR_PDN_$(1)),$(PNR_STAGES)),$(eval $(call pnr_stage,$(1),$(stage))))
+
+$(call pnr_results,$(1))/2_floorplan.odb: $(call pnr_results,$(1))/2_4_floorplan_pdn.odb
+	$$(call pnr_make,$(1)) do-2_floorplan do-2_floorplan.sdc
+
+$(call pnr_results,$(1))/3_place.odb: $(call pnr_results,$(1))/3_5_place_dp.odb
+	$$(call pnr_make,$(1)) do-3_place do-3_place.sdc
+
+$(call pnr_dir,$(1))/%.def: $(call pnr_results,$(1))/%.odb flow/scripts/write_def.tcl
+	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl \
+	  RUN_LOG_NAME_STEM=write_def_$$* DEF_STAGE=$$* DEF_OUTPUT=$(CURDIR)/$$@
+
+$(call pnr_dir,$(1))/%.png: $(call pnr_dir,$(1))/%.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $$(call pnr_make,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_$$* \
+	  PICTURE_DEF=$(CURDIR)/$$< PICTURE_OUTPUT=$(CURDIR)/$$@
+
+$(call pnr_dir,$(1))/3_place_timing.rpt: $(call pnr_results,$(1))/3_place.odb \
+    flow/scripts/report_place.tcl
+	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+	  RUN_LOG_NAME_STEM=report_place
+	cp $(call pnr_dir,$(1))/logs/asap7/$(1)/base/report_place.log $$@
+
+$(call pnr_dir,$(1))/3_place_route.rpt: $(call pnr_results,$(1))/3_place.odb \
+    flow/scripts/route_check.tcl
+	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check.tcl \
+	  RUN_LOG_NAME_STEM=route_check
+	cp $(call pnr_dir,$(1))/logs/asap7/$(1)/base/route_check.log $$@
+
+.PHONY: floorplan-$(1) place-$(1) route-check-$(1) check-floorplan-$(1) clean-pnr-$(1)
+floorplan-$(1): $(call pnr_dir,$(1))/2_floorplan.def $(call pnr_dir,$(1))/2_floorplan.png
+
+place-$(1): $(call pnr_dir,$(1))/3_place.def $(call pnr_dir,$(1))/3_place.png \
+    $(call pnr_dir,$(1))/3_place_timing.rpt
+
+route-check-$(1): $(call pnr_dir,$(1))/3_place_route.rpt
+
+check-floorplan-$(1): $(call pnr_dir,$(1))/3_place.def
+	python3 scripts/check_floorplan.py --flow-home $(FLOW_HOME) $(1) $$<
+
+clean-pnr-$(1):
+	rm -rf $(call pnr_dir,$(1))
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+.PHONY: place-partitions
+place-partitions: $(foreach level,luteq_eq_wide luteq_eq_tall luteq_upd,place-$(level))

@@ -1,0 +1,26 @@
+export DESIGN_NAME = luteq_eq_wide
+export DESIGN_NICKNAME = luteq_eq_wide
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export NUM_CORES = 8
+
+# one set of constraints for both outlines
+export SDC_FILE = $(PROJECT_DIR)/constraints/luteq_eq_flow.sdc
+
+# outline, south arm at R0: inner edge north, slices west to east
+export DIE_AREA = 0 0 204 76
+export CORE_AREA = 1.08 1.08 202.92 74.92
+export FLOORPLAN_STYLE = eq_wide
+export EQ_INNER_STRIP = 5.4
+export EQ_REFRESH_SPAN = 120
+export EQ_BOUNDARY_OFFSET = 5.4
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# power and routing
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_eq.tcl
+export MAX_ROUTING_LAYER = M5
+
+# placement: the target density follows the netlist, which is still growing
+export PLACE_DENSITY_LB_ADDON = 0.20

@@ -1,0 +1,22 @@
+export DESIGN_NAME = luteq_upd
+export DESIGN_NICKNAME = luteq_upd
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export NUM_CORES = 8
+
+# outline
+export DIE_AREA = 0 0 120 120
+export CORE_AREA = 1.08 1.08 118.92 118.92
+export FLOORPLAN_STYLE = upd
+export UPD_EDGE_STRIP = 5.4
+export UPD_PIN_GAP = 6.48
+
+# memories
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# power and routing
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_upd.tcl
+export MAX_ROUTING_LAYER = M6
+
+# placement: the target density follows the netlist, which is still growing
+export PLACE_DENSITY_LB_ADDON = 0.20

@@ -1,0 +1,2 @@
+source $::env(FLOW_SCRIPTS)/pins.tcl
+source $::env(FLOW_SCRIPTS)/scan_swap.tcl
