@@ -1,7 +1,7 @@
 package luteq_pkg;
 
   // sizing
-  localparam int TAPS = 8;
+  localparam int TAPS = 9;
   localparam int PRE_TAPS = 2;
   localparam int POST_TAPS = TAPS - PRE_TAPS - 1;
   localparam int WINDOW = 10 + TAPS - 1;
