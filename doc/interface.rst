@@ -11,7 +11,7 @@ Sizing
 ========================= ======= =================================================
 Parameter                 Value   Meaning
 ========================= ======= =================================================
-``TAPS``                  8       FFE taps, 4 to 9 accepted
+``TAPS``                  9       FFE taps, 4 to 9 accepted
 ``PRE_TAPS``              2       pre-cursor taps, fixed
 ``POST_TAPS``             TAPS-3  post-cursor taps
 ``WINDOW``                TAPS+9  samples in one equalizer's window
@@ -92,11 +92,11 @@ The master table lives in the update partition, in sixteen ``fakeregfile_64x64``
 
 An accepted update with error u changes the entry of its pattern to
 
-    m' = m + ((u * 2^15 - m) >>> step)
+    m' = m + ((u * 2^15 - m + r) >>> step)
 
     hits' = min(hits + 1, 65535)
 
-The new mean lies between m and u * 2^15, so it needs no saturation. m is a running average of the uncorrected error, which converges on the pattern's offset whatever the refresh delay, because the error does not depend on the correction in use.
+where r = 2^(step-1) for step 1 to 15 and r = 0 for step 0, so the step is rounded to the nearest, halves upwards. Without r the mean would stall up to a whole code below a positive target at step 15. The new mean lies between m and u * 2^15, so it needs no saturation. m is a running average of the uncorrected error, which converges on the pattern's offset whatever the refresh delay, because the error does not depend on the correction in use.
 
 The refresh sends the correction c = sat8(-((m + 2^14) >>> 15)), which is minus the mean rounded to the nearest integer (halves upwards) and clamped to -128 .. 127.
 

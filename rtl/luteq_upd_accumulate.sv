@@ -22,8 +22,9 @@ module luteq_upd_accumulate
 
   logic signed [MEAN_BITS-1:0] signed_mean;
   logic [MEAN_BITS-1:0]        shifted;
-  logic [SHIFT_MAX-1:0]        shifted_out;
-  logic                        exact;
+  logic [SHIFT_MAX-1:0]        below_half;
+  logic                        above_half;
+  logic                        carry_in;
   logic [MEAN_BITS-1:0]        addend;
 
   // forwarding select, both off for a preload
@@ -31,21 +32,23 @@ module luteq_upd_accumulate
   assign hits = ({HITS_BITS{select_last}} & last_hits) | ({HITS_BITS{select_base}} & base_hits);
 
   // The 25-bit difference is never formed, to keep the loop short. Because u * 2^15 >>> step is exact,
-  // m' = m + target + ~(m >>> step) + exact, where exact is set when the bits shifted out of m are zero.
+  // the rounded step is m' = m + target + ~(m >>> step) + 1 - above_half, where above_half is set when
+  // the bits shifted out of m exceed half a step.
   assign signed_mean = mean;
   assign shifted = signed_mean >>> step;
 
   always_comb begin
     for (int i = 0; i < SHIFT_MAX; i++) begin
-      shifted_out[i] = mean[i] & (STEP_BITS'(i) < step);
+      below_half[i] = mean[i] & (STEP_BITS'(i + 1) < step);
     end
   end
 
-  assign exact = ~|shifted_out;
+  assign above_half = (step > STEP_BITS'(1)) & mean[step - STEP_BITS'(1)] & (|below_half);
+  assign carry_in = ~above_half;
 
   // a preload or the sweep puts the mean stage in place of the target, with m at zero
   assign addend = load_stage ? mean_stage : target;
-  assign new_mean = mean + ~shifted + addend + MEAN_BITS'(exact);
+  assign new_mean = mean + ~shifted + addend + MEAN_BITS'(carry_in);
 
   // hit count
   always_comb begin
