@@ -96,7 +96,7 @@ An accepted update with error u changes the entry of its pattern to
 
     hits' = min(hits + 1, 65535)
 
-where r = 2^(step-1) for step 1 to 15 and r = 0 for step 0, so the step is rounded to the nearest, halves upwards. Without r the mean would stall up to a whole code below a positive target at step 15. The new mean lies between m and u * 2^15, so it needs no saturation. m is a running average of the uncorrected error, which converges on the pattern's offset whatever the refresh delay, because the error does not depend on the correction in use.
+where r = 2^(step-1) - 1 for step 1 to 15 and r = 0 for step 0, so the step is rounded to the nearest, halves downwards. A mean that no longer moves then lies within half a code of the target, below it by at most half a code or above it by less, so the refresh sends exactly minus the pattern's offset. Without r the mean would stall up to a whole code below a positive target at step 15, and with halves rounded upwards it could stall exactly half a code above the target, where the refresh rounds the other way. The new mean lies between m and u * 2^15, so it needs no saturation. m is a running average of the uncorrected error, which converges on the pattern's offset whatever the refresh delay, because the error does not depend on the correction in use.
 
 The refresh sends the correction c = sat8(-((m + 2^14) >>> 15)), which is minus the mean rounded to the nearest integer (halves upwards) and clamped to -128 .. 127.
 

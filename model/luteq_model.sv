@@ -88,7 +88,7 @@ module luteq_model
     int current;
     target = int'(signed'(error)) * (1 << MEAN_FRACTION);
     current = int'(signed'(mean));
-    return 24'(current + ((target - current + (step == 0 ? 0 : 1 << (step - 1))) >>> step));
+    return 24'(current + ((target - current + (step == 0 ? 0 : (1 << (step - 1)) - 1)) >>> step));
   endfunction
 
   function automatic logic [7:0] refresh_correction(logic [23:0] mean);

@@ -18,11 +18,8 @@ module luteq_upd_accumulate
   output logic [HITS_BITS-1:0] new_hits
 );
 
-  localparam int SHIFT_MAX = (1 << STEP_BITS) - 1;
-
   logic signed [MEAN_BITS-1:0] signed_mean;
   logic [MEAN_BITS-1:0]        shifted;
-  logic [SHIFT_MAX-1:0]        below_half;
   logic                        above_half;
   logic                        carry_in;
   logic [MEAN_BITS-1:0]        addend;
@@ -32,18 +29,10 @@ module luteq_upd_accumulate
   assign hits = ({HITS_BITS{select_last}} & last_hits) | ({HITS_BITS{select_base}} & base_hits);
 
   // The 25-bit difference is never formed, to keep the loop short. Because u * 2^15 >>> step is exact,
-  // the rounded step is m' = m + target + ~(m >>> step) + 1 - above_half, where above_half is set when
-  // the bits shifted out of m exceed half a step.
+  // the step rounded with halves downwards is m' = m + target + ~(m >>> step) + 1 - m[step - 1].
   assign signed_mean = mean;
   assign shifted = signed_mean >>> step;
-
-  always_comb begin
-    for (int i = 0; i < SHIFT_MAX; i++) begin
-      below_half[i] = mean[i] & (STEP_BITS'(i + 1) < step);
-    end
-  end
-
-  assign above_half = (step > STEP_BITS'(1)) & mean[step - STEP_BITS'(1)] & (|below_half);
+  assign above_half = (step != '0) & mean[step - STEP_BITS'(1)];
   assign carry_in = ~above_half;
 
   // a preload or the sweep puts the mean stage in place of the target, with m at zero
