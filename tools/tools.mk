@@ -1,0 +1,76 @@
+# programs
+SYNTH     ?= gatesyn
+PNR_EXE   ?= $(shell command -v laypnr)
+SIM       ?= poppy
+EQUIV     ?= eqcheck
+VERILATOR ?= verilator
+SIGNOFF   ?= signoff
+
+THREADS ?= 4
+
+# synthesis settings
+SYNTH_EFFORT     ?= high
+SYNTH_LEAK_PRICE ?= 0.5
+SYNTH_DERATE     ?= 0.05
+SYNTH_SDC_DIR    ?= /opt/signoff
+
+# synthesis of one level
+# $(1) level, $(2) top module, $(3) sources, $(4) black boxes, $(5) constraints
+define synth_level
+	rm -rf build/synth/$(1)/stages build/synth/$(1)/synth.v build/synth/$(1)/vt.txt
+	mkdir -p build/synth/$(1)
+	@start=$$(date +%s); \
+	SYNTH_TOP='$(2)' SYNTH_SOURCES='$(3)' SYNTH_BLACKBOXES='$(4)' SYNTH_SDC='$(5)' \
+	SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_OUT='build/synth/$(1)' SYNTH_THREADS='$(THREADS)' \
+	SYNTH_LIBERTY='$(SLOW_LIBERTY) $(MACRO_LIBERTY)' SYNTH_LEF='$(LEF_FILES)' \
+	SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' SYNTH_DERATE='$(SYNTH_DERATE)' \
+	$(SYNTH) tools/synth.tcl > build/synth/$(1)/synth.log 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start )) s" > build/synth/$(1)/elapsed.txt; \
+	grep -h "FLOW-040" build/synth/$(1)/synth.log; \
+	cat build/synth/$(1)/vt.txt 2>/dev/null; \
+	echo "$(1): synthesis took $$(cat build/synth/$(1)/elapsed.txt), exit $$status"; \
+	exit $$status
+endef
+
+# equivalence of a level's netlist with its RTL
+# eqcheck refuses a path through a link and inputs in its own folder, so it runs in the
+# resolved folder with its inputs one folder below; the stages are hard links, not copies
+# $(1) level, $(2) top module, $(3) sources, $(4) black boxes
+define equiv_level
+	rm -rf build/synth/$(1)/equiv
+	mkdir -p build/synth/$(1)/equiv/in
+	$(SYNTH) ref --top $(2) $(foreach liberty,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(liberty)) \
+	  $(foreach box,$(4),--blackbox $(box)) --findings build/synth/$(1)/equiv/in/ref.findings \
+	  -o build/synth/$(1)/equiv/in/ref.v $(3) > build/synth/$(1)/equiv/ref.log 2>&1
+	cp build/synth/$(1)/synth.v build/synth/$(1)/equiv/in/synth.v
+	cp -rl build/synth/$(1)/stages build/synth/$(1)/equiv/in/stages
+	@golden_x=free; \
+	if grep -qwE '^(x|undriven|full_case|parallel_case)' build/synth/$(1)/equiv/in/ref.findings; then \
+	  golden_x=dont_care; echo "$(1): the reference holds x or open cases, so its x values are don't-care"; \
+	fi; \
+	sed -e 's|@TOP@|$(2)|g' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach liberty,$(SLOW_LIBERTY) $(MACRO_LIBERTY),'$(liberty)',)|" -e 's|,\]|]|' \
+	  tools/eqcheck.yaml > build/synth/$(1)/equiv/job.yaml
+	@start=$$(date +%s); \
+	cd "$$(realpath build/synth/$(1)/equiv)" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -n 5 run.log; \
+	echo "$(1): equivalence took $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+endef
+
+# four-state simulation, which exits 1 on $error or a failed assertion
+# $(1) top module, $(2) sources, $(3) plusargs, $(4) log
+sim_run = $(SIM) sim $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1
+
+# the same on one simulation thread and two build threads, for scripts, followed by the top module
+SIM_BENCH = $(SIM) sim --seed 1 --threads 1 --build-threads 2 --top
+
+# lint of single files with the simulator that the sign-off bench uses
+# $(1) top module, $(2) sources
+define lint_module
+	$(VERILATOR) --lint-only -Wall --top-module $(1) $(2)
+endef
+
+# the synthesis tool's reading of a single file, without building it
+# $(1) top module, $(2) sources
+synth_lint = $(SYNTH) lint --top $(1) $(2)
