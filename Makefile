@@ -1,0 +1,106 @@
+include tools/tools.mk
+
+# layout stages, when the flow's scripts are in place
+-include flow/flow.mk
+
+SHELL := /bin/bash
+
+LEVELS     := luteq luteq_eq_wide luteq_eq_tall luteq_upd
+PARTITIONS := luteq_eq_wide luteq_eq_tall luteq_upd
+
+# kit, slow corner
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+
+# LVT first, so that flops, clock gates and ties are LVT, and SLVT for the late paths
+VT_FLAVOURS := LVT SLVT
+VT_TAGS     := L SL
+
+SLOW_LIBERTY := $(foreach vt,$(VT_FLAVOURS),$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+MACRO_LIBERTY := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+LEF_FILES := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeregfile_64x64.lef
+
+# the platform's own list, then flops that have no scan twin and latches
+# (plain flops become SDFH scan flops after the floorplan, so they must be DFFHQN)
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# sources and constraints of each level
+design_json = $(if $(filter luteq,$(1)),design.json,designs/$(1).json)
+rtl_files   = $(shell tclsh scripts/design.tcl files $(call design_json,$(1)))
+blackboxes  = $(if $(filter luteq,$(1)),$(PARTITIONS))
+sdc_name    = $(if $(filter luteq_eq_%,$(1)),luteq_eq,$(1))
+
+.PHONY: all synth $(addprefix synth-,$(LEVELS)) equiv $(addprefix equiv-,$(LEVELS)) \
+  early $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS)) \
+  lint check-files bench sim
+
+.DEFAULT_GOAL := all
+all: synth
+
+# synthesis
+synth: $(addprefix synth-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/synth/%/synth.v
+
+.SECONDEXPANSION:
+build/synth/%/synth.v: tools/synth.tcl $$(call rtl_files,$$*) \
+    constraints/$$(call sdc_name,$$*)_func.sdc constraints/$$(call sdc_name,$$*)_flow.sdc
+	$(call synth_level,$*,$*,$(call rtl_files,$*),$(call blackboxes,$*),constraints/$(call sdc_name,$*)_func.sdc)
+
+# equivalence of each netlist with its RTL
+equiv: $(addprefix equiv-,$(LEVELS))
+
+$(addprefix equiv-,$(LEVELS)): equiv-%: build/synth/%/synth.v
+	$(call equiv_level,$*,$*,$(call rtl_files,$*),$(call blackboxes,$*))
+
+# constraints on the synthesised netlist, before any layout
+early: $(addprefix early-,$(LEVELS))
+
+$(addprefix early-,$(LEVELS)): early-%: build/synth/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml --early build/synth/$*/synth.v
+
+# sign-off, partitions before the top
+signoff: $(addprefix signoff-,$(PARTITIONS)) signoff-luteq
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+# wrappers and models alone
+lint:
+	$(call lint_module,fakeregfile_128x64,rtl/sram/fakeregfile_128x64.sv)
+	$(call lint_module,fakeregfile_64x64,rtl/sram/fakeregfile_64x64.sv)
+	$(call lint_module,luteq_sram_128x64,rtl/luteq_sram_128x64.sv rtl/sram/fakeregfile_128x64.sv)
+	$(call lint_module,luteq_sram_64x64,rtl/luteq_sram_64x64.sv rtl/sram/fakeregfile_64x64.sv)
+	$(call lint_module,luteq_clock_gate,rtl/luteq_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv)
+	$(call lint_module,luteq_reset_sync,rtl/luteq_reset_sync.sv tb/cells/DFFHQNx1_ASAP7_75t_L.sv)
+	$(call synth_lint,fakeregfile_128x64,rtl/sram/fakeregfile_128x64.sv)
+	$(call synth_lint,fakeregfile_64x64,rtl/sram/fakeregfile_64x64.sv)
+
+# file lists against rtl/
+check-files:
+	tclsh scripts/design.tcl check
+
+# testbench on the RTL, as sign-off runs it
+bench:
+	$(SIGNOFF) run signoff/luteq.toml --only design,bench
+
+# four-state runs of the testbench, with the project's own models of macros and hand-placed cells
+SIM_SOURCES = $(call rtl_files,luteq) rtl/sram/fakeregfile_128x64.sv rtl/sram/fakeregfile_64x64.sv \
+  $(wildcard tb/cells/*.sv) $(shell tclsh scripts/design.tcl bench_files design.json)
+SIM_TOP = $(shell tclsh scripts/design.tcl bench_top design.json)
+
+sim:
+	mkdir -p build/sim
+	@status=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+	  if $(call sim_run,$(SIM_TOP),$(SIM_SOURCES),$$plusargs +period_ns=0.709,build/sim/$$name.log); \
+	  then echo "$$name: simulator exit 0"; else echo "$$name: simulator exit $$?"; status=1; fi; \
+	done < <(tclsh scripts/design.tcl plusargs design.json); \
+	exit $$status

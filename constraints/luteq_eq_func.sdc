@@ -1,0 +1,5 @@
+source constraints/luteq_eq_flow.sdc
+
+# mode
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]

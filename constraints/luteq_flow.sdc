@@ -1,0 +1,53 @@
+# clock
+set period 709
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# drivers and loads
+# timing views are written with no_driving_cell set, because the driver would be counted into every arc
+if {![info exists no_driving_cell]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# port delays against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# samples from timing recovery
+set samples [get_ports {sample_data* sample_valid}]
+set_input_delay {*}$outside -max 280 $samples
+set_input_delay {*}$outside -min 0 $samples
+
+# decisions to the FEC
+set decisions [get_ports {decision_data* decision_valid}]
+set_output_delay {*}$outside -max 320 $decisions
+set_output_delay {*}$outside -min 0 $decisions
+
+# configuration streams
+set config_inputs [get_ports {config_in_data* config_in_valid config_out_ready}]
+set_input_delay {*}$outside -max 390 $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
+set config_outputs [get_ports {config_in_ready config_out_data* config_out_valid}]
+set_output_delay {*}$outside -max 390 $config_outputs
+set_output_delay {*}$outside -min 0 $config_outputs
+
+# scan
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max [expr {0.5 * $period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# reset
+# rst_n is asynchronous and feeds only the two-stage synchroniser, so its path gets half a period
+set_max_delay [expr {0.5 * $period}] -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no hold relation to clk, since the synchroniser resolves either edge a cycle later
+set_false_path -hold -from [get_ports rst_n]

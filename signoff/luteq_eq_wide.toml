@@ -1,0 +1,59 @@
+include = "signoff/luteq_eq_wide.limits.toml"
+design = "designs/luteq_eq_wide.json"
+
+[files]
+synth = "build/synth/luteq_eq_wide/synth.v"
+def = "build/pnr/luteq_eq_wide/final.def"
+gds = "build/pnr/luteq_eq_wide/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/luteq_eq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/luteq_eq_shift.sdc"]
+
+# port budgets: a registered port leaves each side 35% of the period, a boundary
+# decision 50% to its source and 20% to its receiver, and scan shift half the period
+[[timing.port]]
+name = "boundary_*_in"
+modes = ["func"]
+input_pct = [0, 80]
+
+[[timing.port]]
+name = "boundary_*_out"
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sram/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after the floorplan"

@@ -1,0 +1,49 @@
+include = "signoff/luteq_upd.limits.toml"
+design = "designs/luteq_upd.json"
+
+[files]
+synth = "build/synth/luteq_upd/synth.v"
+def = "build/pnr/luteq_upd/final.def"
+gds = "build/pnr/luteq_upd/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/luteq_upd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/luteq_upd_shift.sdc"]
+
+# port budgets: a registered port leaves each side 35% of the period, and scan
+# shift half the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after the floorplan"
