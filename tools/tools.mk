@@ -74,3 +74,10 @@ endef
 # the synthesis tool's reading of a single file, without building it
 # $(1) top module, $(2) sources
 synth_lint = $(SYNTH) lint --top $(1) $(2)
+
+# four-state simulation of gate-level netlists with the kit's cell models, paths and timing
+# checks off, on one simulation thread and two build threads, followed by the top module
+NETSIM = $(SIM) sim -nospecify --seed 1 --threads 1 --build-threads 2 --top
+
+# the layout tool on one script and one thread, for reading and writing its databases
+PNR_BATCH = $(PNR_EXE) -exit -no_init -threads 1
