@@ -20,6 +20,7 @@ module luteq_upd_accumulate
 
   logic signed [MEAN_BITS-1:0] signed_mean;
   logic [MEAN_BITS-1:0]        shifted;
+  logic [4:0]                  half_bit;
   logic                        above_half;
   logic                        carry_in;
   logic [MEAN_BITS-1:0]        addend;
@@ -32,7 +33,8 @@ module luteq_upd_accumulate
   // the step rounded with halves downwards is m' = m + target + ~(m >>> step) + 1 - m[step - 1].
   assign signed_mean = mean;
   assign shifted = signed_mean >>> step;
-  assign above_half = (step != '0) & mean[step - STEP_BITS'(1)];
+  assign half_bit = 5'(step) - 5'd1;
+  assign above_half = (step != '0) & mean[half_bit];
   assign carry_in = ~above_half;
 
   // a preload or the sweep puts the mean stage in place of the target, with m at zero
