@@ -2,6 +2,8 @@ include tools/tools.mk
 
 # layout stages, when the flow's scripts are in place
 -include flow/flow.mk
+-include model/model.mk
+-include tests/latency/latency.mk
 
 SHELL := /bin/bash
 
@@ -104,3 +106,8 @@ sim:
 	  then echo "$$name: simulator exit 0"; else echo "$$name: simulator exit $$?"; status=1; fi; \
 	done < <(tclsh scripts/design.tcl plusargs design.json); \
 	exit $$status
+
+# landing checks, as continuous integration runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
