@@ -134,7 +134,7 @@ With a frame presented in every cycle from cycle t, frame k (presented in cycle 
 Equalizer pipeline
 ------------------
 
-All stages advance together at an advance edge.
+All stages advance together at an advance edge. The work of stage Ek is done on the contents of register E(k-1) and ends at the advance edge that loads register Ek.
 
 ===== ====================================================================================
 Stage Work
@@ -146,7 +146,7 @@ E4    sum over the taps in carry-save
 E5    final add, rounding and saturation to y
 E6    tentative slice, boundary decisions leave for the neighbours unregistered
 E7    tentative decisions held one frame
-E8    pattern formed, copy read address applied, read at the advance edge
+E8    pattern formed from E7, copy read at the advance edge that loads E8
 E9    copy data, byte select
 E10   correction added, final slice, error
 E11   decision and update output registers

@@ -250,6 +250,7 @@ module luteq_model
   logic [1:0] e7_tentative [SYMBOLS];
   logic [1:0] e8_tentative [SYMBOLS];
   logic [9:0] e8_pattern [SYMBOLS];
+  logic [7:0] e8_correction [SYMBOLS];
   logic [9:0] e9_pattern [SYMBOLS];
   logic [7:0] e9_correction [SYMBOLS];
   logic [9:0] e10_pattern [SYMBOLS];
@@ -282,6 +283,7 @@ module luteq_model
         e7_tentative[i] = 2'd2;
         e8_tentative[i] = 2'd2;
         e8_pattern[i] = '0;
+        e8_correction[i] = '0;
         e9_pattern[i] = '0;
         e9_correction[i] = '0;
         e10_pattern[i] = '0;
@@ -335,10 +337,10 @@ module luteq_model
           e10_corrected[i] = 9'(yc);
         end
 
-        // E9 lookup, before this edge's refresh write
+        // E9 correction, read when the pattern was formed
         for (int i = 0; i < SYMBOLS; i++) begin
           e9_pattern[i] = e8_pattern[i];
-          e9_correction[i] = copy_table[e8_pattern[i]];
+          e9_correction[i] = e8_correction[i];
         end
 
         // E8 patterns from frames k-1, k and k+1
@@ -354,6 +356,10 @@ module luteq_model
           e8_pattern[i] = {stream[i], stream[i+1], stream[i+2], stream[i+3], stream[i+4]};
           e8_tentative[i] = e7_tentative[i];
         end
+
+        // E8 lookup, before this edge's refresh write
+        for (int i = 0; i < SYMBOLS; i++)
+          e8_correction[i] = copy_table[e8_pattern[i]];
 
         // E7 tentative decisions
         e7_tentative = next_tentative;
