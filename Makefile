@@ -4,6 +4,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
 -include tests/latency/latency.mk
+-include tests/netsim.mk
 
 SHELL := /bin/bash
 
