@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The 7-cycle update bound cannot be seen at partition ports, because acceptance is decided in U2 and the write happens at a bank's pins inside UPD.
      - medium
      - The bound is measured by simulation, with monitors on the EQ update ports, the U2 grants and every bank's write pins, for all 64 EQ and bank pairs.
-     - update-latency script, not yet run
+     - update-latency script (``make latency``): every one of the 64 pairs written 5 cycles after leaving the port
    * - R5
      - A tap change in traffic. Taps go one register-bus request at a time (at least 8 requests of 4 cycles at 8 taps), so for about 32 frames the EQs use different taps, and one EQ can hold half a set with no main cursor.
      - medium
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The first frame after reset. Advance-gated history registers ignore a synchronous reset, and the window of a frame that the input never gave is presented when the first real frame arrives, so 40 decisions and 40 updates leave with no input behind them. From a four-state power-up the updates carry unknown patterns and turn the banks, and then the copies, unknown.
      - high
      - Reset forces every stage enable on, so history and stage valids clear. A flag cleared by reset holds back the first window until a second frame has arrived, and the first frame is equalized with a zero history.
-     - bench run reset_traffic, and the four-state reset simulation, not yet run
+     - bench run reset_traffic, and the four-state reset simulation (``make reset-xprop``) on the placed netlists
    * - R7
      - Shift mode with ``scan_en`` held at 1 on the clock gates' test enable. The flow's timer then passes no clock edge through the gates, so shift hold is never repaired, and a hop between gated groups with 40 ps of skew misses hold at the fast corner by about 16 ps.
      - medium
@@ -51,7 +51,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The kit's scan flops have no reset pin, so asynchronously reset control flops cannot be scanned. With a synchronous reset, a handshake can complete at the edge at which the engine resets, so a word is accepted while the logic behind the port is in reset.
      - medium
      - Synchronous reset everywhere but the synchronizer. ``config_in_ready``, ``config_out_valid`` and ``decision_valid`` are qualified by the registered reset.
-     - bench run reset_traffic, and the scan chain check, not yet run
+     - bench run reset_traffic, and the scan chain check (``make scan-shift``) on the placed netlists
    * - R9
      - Reset in the middle of a preload packet. The controller, which was not reset, offers the next data word in the first cycle after the sweep, the engine parses it as a header, and every later packet stays misaligned.
      - medium
