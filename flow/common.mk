@@ -13,6 +13,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
@@ -24,6 +25,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export PIN_LAYER_NORTH_SOUTH = M5
 export PIN_LAYER_EAST_WEST = M4
@@ -33,6 +35,11 @@ export SCAN_KEEP_PLAIN = *sync_stage*
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# the placer's own repair passes left inverter pairs 130 um from the nets
+# they buffer, so placement only weights nets and repair follows on the
+# legal placement
+export GPL_KEEP_OVERFLOW = 0
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -21,9 +21,15 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(call pnr_netlist,$(1)) \
   SDC_FILE=$(CURDIR)/$(call pnr_sdc,$(1))
 
+# a partition's abstract is taken from this stage, and each timing view is
+# written in a session with its corner alone, since with several corners
+# loaded every view takes the slow corner's clock to output
+ABSTRACT_STAGE ?= 3_place
+PNR_VIEW_CORNERS = slow typical fast
+
 # stage, the stage before it, and the scripts it runs besides the stock ones
 PNR_STAGES = \
-  2_1_floorplan:1_synth:post_floorplan.tcl,pins.tcl,scan_swap.tcl \
+  2_1_floorplan:1_synth:pre_floorplan.tcl,post_floorplan.tcl,pins.tcl,scan_swap.tcl \
   2_2_floorplan_macro:2_1_floorplan:macro_place.tcl \
   2_3_floorplan_tapcell:2_2_floorplan_macro:tapcell.tcl \
   2_4_floorplan_pdn:2_3_floorplan_tapcell:PDN \
@@ -31,7 +37,7 @@ PNR_STAGES = \
   3_2_place_iop:3_1_place_gp_skip_io: \
   3_3_place_gp:3_2_place_iop:scan_stitch.tcl \
   3_4_place_resized:3_3_place_gp: \
-  3_5_place_dp:3_4_place_resized:
+  3_5_place_dp:3_4_place_resized:place_repair.tcl
 
 stage_field = $(word $(2),$(subst :, ,$(1)) _)
 stage_scripts = $(addprefix flow/scripts/,$(subst $(comma), ,$(word 3,$(subst :, ,$(1)))))
@@ -42,6 +48,11 @@ PNR_PDN_luteq_eq_tall = pdn_eq.tcl
 PNR_PDN_luteq_upd = pdn_upd.tcl
 PNR_PDN_luteq = pdn_top.tcl
 
+# the top is placed on the partitions' abstracts
+PNR_PARTITIONS = luteq_eq_wide luteq_eq_tall luteq_upd
+PNR_INPUTS_luteq = $(foreach block,$(PNR_PARTITIONS),build/pnr/$(block)/$(block).lef \
+  $(foreach corner,$(PNR_VIEW_CORNERS),build/pnr/$(block)/$(block)_$(corner).lib))
+
 define pnr_stage
 $(call pnr_results,$(1))/$(call stage_field,$(2),1).odb: \
     $(call pnr_results,$(1))/$(call stage_field,$(2),2).odb $(call stage_scripts,$(2))
@@ -50,7 +61,7 @@ endef
 
 define pnr_level
 $(call pnr_results,$(1))/1_synth.odb: $(call pnr_netlist,$(1)) $(call pnr_sdc,$(1)) \
-    flow/$(1)/config.mk flow/common.mk
+    flow/$(1)/config.mk flow/common.mk $(PNR_INPUTS_$(1))
 	mkdir -p $$(@D)
 	cp $(call pnr_netlist,$(1)) $$(@D)/1_2_yosys.v
 	cp $(call pnr_sdc,$(1)) $$(@D)/1_2_yosys.sdc
@@ -85,13 +96,28 @@ $(call pnr_dir,$(1))/3_place_route.rpt: $(call pnr_results,$(1))/3_place.odb \
 	  RUN_LOG_NAME_STEM=route_check
 	cp $(call pnr_dir,$(1))/logs/asap7/$(1)/base/route_check.log $$@
 
-.PHONY: floorplan-$(1) place-$(1) route-check-$(1) check-floorplan-$(1) clean-pnr-$(1)
+$(call pnr_dir,$(1))/$(1)_%.lib: $(call pnr_results,$(1))/$(ABSTRACT_STAGE).odb \
+    flow/scripts/abstract.tcl
+	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$$* CORNERS=$$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	  ABSTRACT_SDC=$(CURDIR)/$(call pnr_sdc,$(1)) ABSTRACT_LIB=$(CURDIR)/$$@
+
+$(call pnr_dir,$(1))/$(1).lef: $(call pnr_results,$(1))/$(ABSTRACT_STAGE).odb \
+    flow/scripts/abstract.tcl
+	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	  ABSTRACT_SDC=$(CURDIR)/$(call pnr_sdc,$(1)) ABSTRACT_LEF=$(CURDIR)/$$@
+
+.PHONY: floorplan-$(1) place-$(1) route-check-$(1) check-floorplan-$(1) clean-pnr-$(1) abstract-$(1)
 floorplan-$(1): $(call pnr_dir,$(1))/2_floorplan.def $(call pnr_dir,$(1))/2_floorplan.png
 
 place-$(1): $(call pnr_dir,$(1))/3_place.def $(call pnr_dir,$(1))/3_place.png \
     $(call pnr_dir,$(1))/3_place_timing.rpt
 
 route-check-$(1): $(call pnr_dir,$(1))/3_place_route.rpt
+
+abstract-$(1): $(call pnr_dir,$(1))/$(1).lef \
+    $(foreach corner,$(PNR_VIEW_CORNERS),$(call pnr_dir,$(1))/$(1)_$(corner).lib)
 
 check-floorplan-$(1): $(call pnr_dir,$(1))/3_place.def
 	python3 scripts/check_floorplan.py --flow-home $(FLOW_HOME) $(1) $$<
@@ -102,5 +128,6 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
-.PHONY: place-partitions
-place-partitions: $(foreach level,luteq_eq_wide luteq_eq_tall luteq_upd,place-$(level))
+.PHONY: place-partitions abstract-partitions
+place-partitions: $(foreach level,$(PNR_PARTITIONS),place-$(level))
+abstract-partitions: $(foreach level,$(PNR_PARTITIONS),abstract-$(level))

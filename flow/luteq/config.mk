@@ -4,23 +4,22 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export NUM_CORES = 8
 
 # outline: bands along the die edges and channels between the partitions
-export DIE_AREA = 0 0 308 308
-export CORE_AREA = 1.08 1.08 306.9 306.9
+export DIE_AREA = 0 0 313 313
+export CORE_AREA = 1.08 1.08 311.92 311.92
 export FLOORPLAN_STYLE = top
 export TOP_BAND = 10
 export TOP_CHANNEL = 8
 export CLOCK_PIN_X = 1.0
 export SOUTH_PINS_FROM = 20
 
-# partitions, from their placed abstracts
-PARTITION_RESULTS = $(PROJECT_DIR)/build/pnr/$(1)/results/asap7/$(1)/base
-export ADDITIONAL_LEFS = $(foreach block,luteq_eq_wide luteq_eq_tall luteq_upd,\
-  $(call PARTITION_RESULTS,$(block))/$(block).lef)
+# partitions, from their abstracts
+PARTITIONS = luteq_eq_wide luteq_eq_tall luteq_upd
+PARTITION_VIEW = $(PROJECT_DIR)/build/pnr/$(1)/$(1)$(2)
+export ADDITIONAL_LEFS = $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),.lef))
 export ADDITIONAL_LIBS =
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,luteq_eq_wide luteq_eq_tall luteq_upd,\
-  $(call PARTITION_RESULTS,$(block))/$(block)_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,luteq_eq_wide luteq_eq_tall luteq_upd,\
-  $(call PARTITION_RESULTS,$(block))/$(block)_fast.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_slow.lib))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_fast.lib))
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_typical.lib))
 export PARTITION_SUPPLY_LAYER = luteq_eq_wide M5 luteq_eq_tall M5 luteq_upd M6
 
 # power and routing

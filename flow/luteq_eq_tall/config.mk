@@ -7,11 +7,11 @@ export NUM_CORES = 8
 export SDC_FILE = $(PROJECT_DIR)/constraints/luteq_eq_flow.sdc
 
 # outline, west arm at R0: inner edge east, slices north to south
-export DIE_AREA = 0 0 76 204
-export CORE_AREA = 1.08 1.08 74.92 202.92
+export DIE_AREA = 0 0 76 209
+export CORE_AREA = 1.08 1.08 74.92 207.92
 export FLOORPLAN_STYLE = eq_tall
 export EQ_INNER_STRIP = 16.2
-export EQ_REFRESH_SPAN = 120
+export EQ_REFRESH_SPAN = 125
 export EQ_BOUNDARY_OFFSET = 5.4
 
 # memories

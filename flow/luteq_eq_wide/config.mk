@@ -7,11 +7,11 @@ export NUM_CORES = 8
 export SDC_FILE = $(PROJECT_DIR)/constraints/luteq_eq_flow.sdc
 
 # outline, south arm at R0: inner edge north, slices west to east
-export DIE_AREA = 0 0 204 76
-export CORE_AREA = 1.08 1.08 202.92 74.92
+export DIE_AREA = 0 0 209 76
+export CORE_AREA = 1.08 1.08 207.92 74.92
 export FLOORPLAN_STYLE = eq_wide
 export EQ_INNER_STRIP = 5.4
-export EQ_REFRESH_SPAN = 120
+export EQ_REFRESH_SPAN = 125
 export EQ_BOUNDARY_OFFSET = 5.4
 
 # memories

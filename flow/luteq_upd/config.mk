@@ -4,8 +4,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export NUM_CORES = 8
 
 # outline
-export DIE_AREA = 0 0 120 120
-export CORE_AREA = 1.08 1.08 118.92 118.92
+export DIE_AREA = 0 0 125 125
+export CORE_AREA = 1.08 1.08 123.92 123.92
 export FLOORPLAN_STYLE = upd
 export UPD_EDGE_STRIP = 5.4
 export UPD_PIN_GAP = 6.48

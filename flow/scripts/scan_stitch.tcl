@@ -48,14 +48,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set keyed [lsort -integer -index 1 $keyed]
 
   # at the top the netlist already runs each chain from scan_in through
-  # the partitions: the top's own flops go in front of the first one
+  # the partitions: the top's own flops go in front of the first one,
+  # behind the port's buffer
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while { [llength [$in_net getITerms]] == 1 } {
+    set port_buffer [[lindex [$in_net getITerms] 0] getInst]
+    if { ![string match BUF* [[$port_buffer getMaster] getName]] } {
+      break
+    }
+    set in_net [[$port_buffer findITerm Y] getNet]
+  }
   set onward {}
   foreach iterm [$in_net getITerms] {
     if { [[$iterm getInst] isBlock] } {
       lappend onward $iterm
       $iterm disconnect
     }
+  }
+
+  # the last partition's scan_out is far from the port, so at the top the
+  # flop nearest the port is kept back to end the chain behind it
+  set tail ""
+  if { [llength $onward] > 0 } {
+    set port_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set nearest ""
+    foreach entry $keyed {
+      lassign [[lindex $entry 0] getLocation] x y
+      set distance [expr {abs($x - [$port_box xMin]) + abs($y - [$port_box yMin])}]
+      if { $nearest == "" || $distance < $nearest } {
+        set nearest $distance
+        set tail [lindex $entry 0]
+      }
+    }
+    set keyed [lsearch -all -inline -not -index 0 $keyed $tail]
   }
 
   # scan_in, then QN of each flop into SI of the next
@@ -102,11 +127,42 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   $driver setPlacementStatus PLACED
   puts $report [format "%d %d %s %s %s" $chain $length [expr {$inverting ? "yes" : "no"}] \
     [[lindex $keyed 0 0] getName] [$last_inst getName]]
+
+  # the kept flop takes the last partition's scan_out in front of the
+  # port's buffer, and an inverter after it keeps the polarity
+  if { $tail != "" } {
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set port_buffer ""
+    while { ![[[$net getFirstOutput] getInst] isBlock] } {
+      set port_buffer [[$net getFirstOutput] getInst]
+      set net [[$port_buffer findITerm A] getNet]
+    }
+    if { $port_buffer == "" } {
+      utl::error FLW 943 "scan_out\[$chain\] has no buffer behind the last partition."
+    }
+    set input [$port_buffer findITerm A]
+    $input disconnect
+    [$tail findITerm SI] connect $net
+    set output [$tail findITerm QN]
+    set net [$output getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "[$tail getName]_scan_q"]
+      $output connect $net
+    }
+    set inverter [odb::dbInst_create $block $inverter_master "scan_chain_${chain}_tail"]
+    [$inverter findITerm A] connect $net
+    set tail_net [odb::dbNet_create $block "scan_chain_${chain}_tail"]
+    [$inverter findITerm Y] connect $tail_net
+    $input connect $tail_net
+    $inverter setLocation {*}[$tail getLocation]
+    $inverter setPlacementStatus PLACED
+    puts $report [format "%d 1 no %s %s" $chain [$tail getName] [$tail getName]]
+  }
 }
 
 # lockup latches where a chain leaves one partition for the next, open
 # while the clock is low, so that skew between partitions cannot cost shift
-# hold; the last partition drives scan_out directly
+# hold
 set latch_master [$db findMaster $::env(SCAN_LOCKUP)]
 set clock_net [[$block findBTerm $::env(SCAN_CLOCK)] getNet]
 set latches 0
