@@ -1,15 +1,12 @@
 #!/usr/bin/env bash
-# Runs the landing checks one after the other and prints one line each.
+# Runs the landing checks and prints one line for each.
 # A failing step whose key stands in signoff/pending is reported as open and does not fail the run.
 set -u
 cd "$(dirname "$0")/.."
 
 log_dir=build/ci
+rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
-open=0
-summary=()
 
 listed() {
   grep -qE "^$1[[:space:]]" signoff/pending
@@ -19,18 +16,16 @@ step() {
   local key=$1
   shift
   local start=$(date +%s)
+  local verdict
   if "$@" > "$log_dir/$key.log" 2>&1; then
-    passed=$((passed + 1))
-    summary+=("PASS  $key  $(( $(date +%s) - start )) s")
+    verdict="PASS  $key  $(( $(date +%s) - start )) s"
   elif listed "$key"; then
-    open=$((open + 1))
-    summary+=("OPEN  $key  $(( $(date +%s) - start )) s, listed in signoff/pending")
+    verdict="OPEN  $key  $(( $(date +%s) - start )) s, listed in signoff/pending"
   else
-    failed=$((failed + 1))
-    summary+=("FAIL  $key  $(( $(date +%s) - start )) s, see $log_dir/$key.log")
+    verdict="FAIL  $key  $(( $(date +%s) - start )) s, see $log_dir/$key.log"
     tail -n 20 "$log_dir/$key.log"
   fi
-  echo "${summary[-1]}"
+  echo "$verdict" | tee "$log_dir/$key.result"
 }
 
 levels="luteq_eq_wide luteq_eq_tall luteq_upd luteq"
@@ -40,9 +35,12 @@ partitions="luteq_eq_wide luteq_eq_tall luteq_upd"
 step file_lists make check-files
 step model_tests make model-test
 step update_latency make latency
+
+# testbench and mutants of every level, side by side
 for level in $levels; do
-  step "function_$level" bash -c "signoff run signoff/$level.toml --only lock,design,bench --out $log_dir/signoff-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'"
+  step "function_$level" bash -c "signoff run signoff/$level.toml --only lock,design,bench,mutants -j 3 --out $log_dir/signoff-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'" &
 done
+wait
 
 # synthesis and equivalence
 for level in $levels; do
@@ -52,15 +50,26 @@ for level in $levels; do
   step "equivalence_$level" make "equiv-$level"
 done
 
-# layout through placement
-for level in $partitions luteq; do
-  step "placement_$level" make "place-$level"
+# layout through placement, the partitions side by side, then the top on their abstracts
+layout() {
+  local level=$1
+  step "placement_$level" make "place-$level" PNR_CORES=4
   step "floorplan_$level" make "check-floorplan-$level"
   step "early_$level" bash -c "signoff run signoff/$level.toml --early build/pnr/$level/3_place.def --out $log_dir/early-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'"
+}
+for level in $partitions; do
+  layout "$level" &
 done
+wait
+layout luteq
 
 echo
-printf '%s\n' "${summary[@]}"
+for result in "$log_dir"/*.result; do
+  cat "$result"
+done
+passed=$(cat "$log_dir"/*.result | grep -c '^PASS')
+failed=$(cat "$log_dir"/*.result | grep -c '^FAIL')
+open=$(cat "$log_dir"/*.result | grep -c '^OPEN')
 echo "$open open and listed in signoff/pending"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
