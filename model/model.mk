@@ -8,12 +8,15 @@ MODEL_STALE := $(MODEL_BUILD)/stale/Vluteq_model_stale_tb
 MODEL_TIMING := $(MODEL_BUILD)/timing/Vluteq_model_timing_tb
 
 $(MODEL_CONVERGENCE): $(MODEL_SOURCES) model/tests/luteq_model_convergence_tb.sv
+	mkdir -p $(@D)
 	verilator $(MODEL_FLAGS) --top-module luteq_model_convergence_tb -Mdir $(@D) $^
 
 $(MODEL_STALE): $(MODEL_SOURCES) model/tests/luteq_model_stale_tb.sv
+	mkdir -p $(@D)
 	verilator $(MODEL_FLAGS) --top-module luteq_model_stale_tb -Mdir $(@D) $^
 
 $(MODEL_TIMING): $(MODEL_SOURCES) model/tests/luteq_model_timing_tb.sv
+	mkdir -p $(@D)
 	verilator $(MODEL_FLAGS) --top-module luteq_model_timing_tb -Mdir $(@D) $^
 
 # a de Bruijn cycle of order 2 gives one pattern per bank, so every step converges in seconds

@@ -52,6 +52,11 @@ load_ff = 10
 name = "fakeregfile_128x64"
 model = ["rtl/sram/fakeregfile_128x64.sv"]
 
+# the testbench runs the whole lane, so the other partitions' memories need their model too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram/fakeregfile_64x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
