@@ -59,7 +59,8 @@
       "+test=table_access",
       "+test=tap_change",
       "+test=reset_traffic",
-      "+test=config_stall"
+      "+test=config_stall",
+      "+test=tap_codes"
     ]
   },
   "spec": "doc/interface.rst",

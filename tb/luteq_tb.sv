@@ -49,6 +49,10 @@ module luteq_tb;
     '{2, 10, 100, -36, -4, 10, -6, 2, 1}
   };
 
+  // tap codes that between them give every Booth digit position all eight bit triplets
+  localparam int CODES = 8;
+  localparam int TAP_CODE [CODES] = '{-128, 127, 22, 35, 73, -75, -37, -20};
+
   // ports
 
   logic         clk = 1'b0;
@@ -211,10 +215,16 @@ module luteq_tb;
     return int'($signed(value));
   endfunction
 
+  function automatic int triplet(int code, int digit);
+    logic [8:0] extended;
+    extended = {8'(code), 1'b0};
+    return int'(extended[2*digit +: 3]);
+  endfunction
+
   // stimulus settings
 
   typedef enum int {TRAFFIC_OFF, TRAFFIC_FULL, TRAFFIC_RATE, TRAFFIC_SCRIPT, TRAFFIC_RANDOM} traffic_e;
-  typedef enum int {DATA_CHANNEL, DATA_BINARY, DATA_CONSTANT} data_e;
+  typedef enum int {DATA_CHANNEL, DATA_BINARY, DATA_CONSTANT, DATA_RANDOM} data_e;
   typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_e;
 
   traffic_e traffic = TRAFFIC_OFF;
@@ -280,6 +290,10 @@ module luteq_tb;
           offered_samples[8*i +: 8] = 8'(value);
           offered_symbols[2*i +: 2] = slice(value);
         end
+      end
+      DATA_RANDOM: begin
+        offered_samples = random_frame(STIMULUS);
+        for (int i = 0; i < SYMBOLS; i++) offered_symbols[2*i +: 2] = slice(sample_at(offered_samples, i));
       end
       default: begin
         for (int i = 0; i < SYMBOLS; i++) begin
@@ -561,6 +575,11 @@ module luteq_tb;
   int sweep_end_words = 0;
   int sweep_end_frames = 0;
 
+  // Booth digit triplets of the tap codes in use, per tap and digit
+
+  bit triplet_seen [MAX_TAPS][4][8];
+  int frames_since_apply = 0;
+
   // symbol rate window
 
   int figure_from = -1;
@@ -670,6 +689,15 @@ module luteq_tb;
       copy_cycles.push_back(cycle + 3);
       for (int k = 0; k < MAX_TAPS; k++) frame_taps[k] = shadow_taps[k];
       frame_set = tap_set_of(shadow_taps);
+      frames_since_apply = 0;
+    end
+    frames_since_apply++;
+    if (frames_since_apply == 100) begin
+      for (int k = 0; k < TAPS; k++) begin
+        for (int digit = 0; digit < 4; digit++) begin
+          triplet_seen[k][digit][triplet(frame_taps[k], digit)] = 1'b1;
+        end
+      end
     end
     equalize(frame);
   endfunction
@@ -1745,6 +1773,66 @@ module luteq_tb;
     run(30);
   endtask
 
+  function automatic void send_tap_reads();
+    for (int k = 0; k < TAPS; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        send_read_tap(k, q, 1'b0);
+        send_read_tap(k, q, 1'b1);
+      end
+    end
+  endfunction
+
+  task automatic test_tap_codes();
+    int pattern;
+
+    // step 15 holds the corrections at zero and lets each mean sum the errors of its
+    // pattern, so a wrong product shows at a slicer threshold or in the final readbacks
+    data_kind = DATA_RANDOM;
+    idle_noise = 1'b1;
+    send_write_step(15);
+    wait_quiet();
+
+    for (int set = 0; set < CODES; set++) begin
+      // even sets are applied in traffic, odd ones in an idle with refused writes to every tap
+      traffic = (set % 2 == 0) ? TRAFFIC_RANDOM : TRAFFIC_OFF;
+      for (int k = 0; k < TAPS; k++) send_write_tap(k, TAP_CODE[(set + k) % CODES]);
+      send_apply();
+      if (set % 2 == 1) begin
+        for (int k = 0; k < TAPS; k++) send_write_tap(TAPS - 1 - k, TAP_CODE[(set + k + 3) % CODES]);
+        send_tap_reads();
+      end
+      wait_quiet();
+      traffic = TRAFFIC_RANDOM;
+      run(300);
+
+      // other packets load the shared request lines before the tap reads, with a mean under half a code
+      pattern = random_between(PACKETS, 0, PATTERNS - 1);
+      send_preload(pattern, random_between(PACKETS, -16384, 16383), random_between(PACKETS, 0, 1000));
+      send_readback(pattern);
+      send_read_step();
+      send_read_counter(0);
+      send_tap_reads();
+      wait_quiet();
+    end
+
+    // every entry, now that each mean holds the errors of its pattern
+    traffic = TRAFFIC_OFF;
+    run(40);
+    for (int p = 0; p < PATTERNS; p++) send_readback(p);
+    wait_quiet(PATTERNS * 30);
+
+    $display("%0d write taps taken, %0d answered BUSY", written_taps, busy_responses);
+    if (busy_responses < TAPS * CODES / 2) fail("too few write taps met a pending apply");
+    for (int k = 0; k < TAPS; k++) begin
+      for (int digit = 0; digit < 4; digit++) begin
+        for (int bits = 0; bits < 8; bits += (digit == 0) ? 2 : 1) begin
+          if (!triplet_seen[k][digit][bits])
+            fail($sformatf("tap %0d never equalized with digit %0d from bits %03b", k, digit, bits));
+        end
+      end
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1762,6 +1850,11 @@ module luteq_tb;
       for (int run_length = 0; run_length < 12; run_length++) gap_frames_seen[g][run_length] = 1'b0;
       for (int stage = 0; stage < HELD_FRAMES; stage++) gap_pipeline_seen[g][stage] = 1'b0;
     end
+    for (int k = 0; k < MAX_TAPS; k++) begin
+      for (int digit = 0; digit < 4; digit++) begin
+        for (int bits = 0; bits < 8; bits++) triplet_seen[k][digit][bits] = 1'b0;
+      end
+    end
 
     case (test_name)
       "workload": cycle_limit = 12000;
@@ -1771,6 +1864,7 @@ module luteq_tb;
       "tap_change": cycle_limit = 6000;
       "reset_traffic": cycle_limit = 9000;
       "config_stall": cycle_limit = 8000;
+      "tap_codes": cycle_limit = 60000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1789,6 +1883,7 @@ module luteq_tb;
       "table_access": test_table_access();
       "tap_change": test_tap_change();
       "reset_traffic": test_reset_traffic();
+      "tap_codes": test_tap_codes();
       default: test_config_stall();
     endcase
     run(20);
