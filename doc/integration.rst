@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The lane equalizer ``luteq`` is a hard block of 308 x 308 um in ASAP7, one for each lane of the module DSP. It runs on the single clock ``clk`` at 709 ps and has no asynchronous clock. Samples enter on the west edge from timing recovery, decisions leave on the east edge to the FEC, and the configuration stream, scan and reset use the south edge. The clock enters at the south-west corner. The block routes up to M7 and carries its supply mesh on M8 and M9. Its behaviour at the ports is specified in Interface and behaviour, and its design in Design specification.
+The lane equalizer ``luteq`` is a hard block of 313 x 313 um in ASAP7, one for each lane of the module DSP. It runs on the single clock ``clk`` at 709 ps and has no asynchronous clock. Samples enter on the west edge from timing recovery, decisions leave on the east edge to the FEC, and the configuration stream, scan and reset use the south edge. The clock enters at the south-west corner. The block routes up to M7 and carries its supply mesh on M8 and M9. Its behaviour at the ports is specified in Interface and behaviour, and its design in Design specification.
 
 Clock
 -----

@@ -18,37 +18,37 @@ The lane is a top level with five hardened partitions. Every level stays well un
    * - Level
      - Instances
      - Contents
-     - Cells (estimate)
+     - Cells, plan and synthesis
      - SRAMs
    * - ``luteq``
      - top
      - sample framing, decision collection, configuration engine, reset synchronizer, clock trunk, channel repeaters
-     - 18,000 own
+     - 18,000 and 7,009 own
      - none
    * - ``luteq_eq_tall``
      - ``u_eq0``, ``u_eq2``
      - ``luteq_eq`` in the tall outline
-     - 64,000 each
+     - 64,000 and 17,684 each
      - 10 ``fakeregfile_128x64`` each
    * - ``luteq_eq_wide``
      - ``u_eq1``, ``u_eq3``
      - ``luteq_eq`` in the wide outline
-     - 64,000 each
+     - 64,000 and 17,684 each
      - 10 ``fakeregfile_128x64`` each
    * - ``luteq_upd``
      - ``u_upd``
      - crossbar, 16 master banks, refresh sequencer
-     - 39,000
+     - 39,000 and 30,164
      - 16 ``fakeregfile_64x64``
    * - total
      -
      -
-     - 313,000
+     - 313,000 and 107,909
      - 56
 
 The four equalizers (EQ0 to EQ3) are one RTL module, ``luteq_eq``, with no parameter overridden. It is hardened twice because the kit's rows run in one direction only, so a partition can be mirrored or turned by 180 degrees but never by 90. The west and east arms of the floorplan need a tall outline and the south and north arms a wide one. ``luteq_eq_tall`` and ``luteq_eq_wide`` only instantiate ``luteq_eq``. Both are built by the same scripts and differ in outline, macro placement and pin edges.
 
-The size is set by ``TAPS``, the FFE tap count, planned at 8 and accepted from 4 to 9. It is fixed once, after the first synthesis, at the value that comes nearest 64,000 cells for each EQ. Over that range an EQ window holds 13 to 18 samples.
+The size is set by ``TAPS``, the FFE tap count, planned at 8 and accepted from 4 to 9. It was fixed after the first synthesis at the value that comes nearest 64,000 cells for each EQ, which is 9: an EQ synthesizes to 13,475 cells at 6 taps, 16,481 at 8 and 17,863 at 9, so every setting falls far short of the plan's estimate. At 9 taps a window holds 18 samples. The synthesis counts are from the runs recorded in the run records (tap count, outlines).
 
 Data flow
 ---------
@@ -65,13 +65,13 @@ UPD takes the 40 updates, each a 10-bit pattern and a 9-bit error with a valid, 
    :header-rows: 1
 
    * - Path
-     - Width (bits, TAPS = 8)
+     - Width (bits, TAPS = 9)
      - Registered at
    * - samples into the top
      - 320 and valid
      - top input register
    * - windows to the EQs
-     - 4 x 136, advance and apply
+     - 4 x 144, advance and apply
      - W3 in the top, E1 in the EQ
    * - boundary decisions at each of the four seams
      - 4 each way
@@ -179,32 +179,31 @@ The die is square. UPD sits at the centre, and the four EQs ring it as a pinwhee
 ============ ======================= =========== ===============================
 Block        Outline (um)            Orientation Lower left (x, y, um)
 ============ ======================= =========== ===============================
-die          308 x 308                           0, 0
-EQ0 (west)   76 x 204 (tall)         R0          10, 94
-EQ1 (south)  204 x 76 (wide)         R0          10, 10
-EQ2 (east)   76 x 204 (tall)         R180        222, 10
-EQ3 (north)  204 x 76 (wide)         R180        94, 222
-UPD          120 x 120               R0          94, 94
+die          313 x 313                           0, 0
+EQ0 (west)   76 x 209 (tall)         R0          10, 94
+EQ1 (south)  209 x 76 (wide)         R0          10, 10
+EQ2 (east)   76 x 209 (tall)         R180        227, 10
+EQ3 (north)  209 x 76 (wide)         R180        94, 227
+UPD          125 x 125               R0          94, 94
 ============ ======================= =========== ===============================
 
-Across the die the outlines add up as 10 + 76 + 8 + 120 + 8 + 76 + 10 = 308 um, with channels of 8 um between partitions and bands of 10 um along the die edges, within the 12 um limit. EQ0 meets EQ1 at the south-west seam, EQ1 meets EQ2 at the south-east, EQ2 meets EQ3 at the north-east and EQ3 meets EQ0 at the north-west. Turning by 180 degrees keeps the slice order around the ring.
+Across the die the outlines add up as 10 + 76 + 8 + 125 + 8 + 76 + 10 = 313 um, with channels of 8 um between partitions and bands of 10 um along the die edges, within the 12 um limit. EQ0 meets EQ1 at the south-west seam, EQ1 meets EQ2 at the south-east, EQ2 meets EQ3 at the north-east and EQ3 meets EQ0 at the north-west. Turning by 180 degrees keeps the slice order around the ring.
 
-Utilization counts standard cells at 0.11 um2 a cell and the macros' LEF area, over the outline.
+The plan sized the outlines from estimated cell counts (64,000 cells of 0.11 um2 for an EQ, 39,000 for UPD), which gave 63.5% and 55.8% in outlines of 76 x 204 and 120 x 120 um on a 308 um die. The outlines were then sized again from the synthesized netlists. Utilization counts standard cells after the scan swap, taps and the macros' LEF area over the core rows, as sign-off reports it.
 
-======= ============= ======================= ========================= ===========
-Level   Outline (um2) Cells (um2)             SRAMs (um2)               Utilization
-======= ============= ======================= ========================= ===========
-EQ      15,504        64,000 x 0.11 = 7,040   10 x 8.36 x 33.6 = 2,809  63.5%
-UPD     14,400        39,000 x 0.11 = 4,290   16 x 8.36 x 28.0 = 3,745  55.8%
-top     18,448        18,000 x 0.11 = 1,980                             10.7%
-======= ============= ======================= ========================= ===========
+======= ============ ========== =========== ========= ========= ===========
+Level   Outline (um) Core (um2) Cells (um2) Taps (um2) SRAMs (um2) Utilization
+======= ============ ========== =========== ========= ========= ===========
+EQ      76 x 209     15,247     3,078       124       2,809     39.4%
+UPD     125 x 125    15,019     4,487       160       3,745     55.9%
+======= ============ ========== =========== ========= ========= ===========
 
-The top's area is the die less the five outlines, that is the bands and channels.
+UPD sets the rest. Its cells and SRAMs need a side of 122.4 um at 56%, so it is 125 um square. The pinwheel ties each arm's length to the next arm's short side, a channel and UPD (76 + 8 + 125 = 209 um). At 63% an EQ would need a short side of about 53.5 um, and the two stacked SRAM columns would then leave gaps of 3.7 um, through which every wire between the slices and the inner strip must cross. A trial global route of that outline overflowed on 12,485 tracks (tall) and 2,070 (wide), so the EQ keeps its 76 um short side and starts at 39.4%, against the 63% required. The run records give the figures. The die is 313 x 313 um (97,969 um2), and the top's own area is the die less the five outlines, that is the bands and channels.
 
 Slices and pins
 ~~~~~~~~~~~~~~~
 
-Inside an EQ the slices lie in order along the long axis, 20.4 um each. In the pinwheel each arm's far end faces the inner edge of the next arm. Slice 9 lies at that end and carries the pins to the next EQ there. Slices 0 and 1 lie at the other end, with the pins from the previous EQ on the inner edge beside them, so every boundary path crosses one channel.
+Inside an EQ the slices lie in order along the long axis, 20.9 um each. In the pinwheel each arm's far end faces the inner edge of the next arm. Slice 9 lies at that end and carries the pins to the next EQ there. Slices 0 and 1 lie at the other end, with the pins from the previous EQ on the inner edge beside them, so every boundary path crosses one channel.
 
 .. list-table::
    :header-rows: 1
@@ -247,9 +246,9 @@ SRAM arrangement
 
 The ten copies of an EQ lie near its inner edge, with the FFE on the outer side near the samples. A ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall, with every signal pin on M4 along one long side. Write masks are tied on, because refresh writes whole words, which leaves about 80 driven inputs. Each needs about 50 ps of hold, about five buffers, so a macro takes about 400 hold buffers and the rows beside its pins are sized for them.
 
-In the wide outline the copies stand in five back-to-back pairs at a 40.8 um pitch, one pair for two slices, the second of each pair mirrored. A pair is 16.72 um wide, so every pin edge faces a gap of 24.1 um of rows, shared with the pins of the neighbouring pair.
+In the wide outline the copies stand in five back-to-back pairs at a 41.8 um pitch, one pair for two slices of 20.9 um, the second of each pair mirrored. A pair is 16.72 um wide, so every pin edge faces a gap of 25.1 um of rows, shared with the pins of the neighbouring pair.
 
-In the tall outline the copies stand in two back-to-back columns of five, at the same 40.8 um pitch along the column, so each pair again sits beside its two slices. The inner column is mirrored so that its pins face a strip of at least 14 um along the inner edge. The strip holds the refresh register, the update outputs and the inner column's hold buffers. The outer column's pins face the slice logic. A strip of 14 um and the two columns take 30.7 um of the 76 um, which leaves 45.3 um for the slices.
+In the tall outline the copies stand in two back-to-back columns of five, at the same 41.8 um pitch along the column, so each pair again sits beside its two slices. The inner column is mirrored so that its pins face a strip of at least 14 um (16.2 um as built) along the inner edge. The strip holds the refresh register, the update outputs and the inner column's hold buffers. The outer column's pins face the slice logic. A strip of 14 um and the two columns take 30.7 um of the 76 um, which leaves 45.3 um for the slices.
 
 Inside UPD the input registers lie along each edge, the crossbar and arbiters at the centre, and the sixteen banks in four groups of four with their pins toward the centre.
 
