@@ -268,7 +268,7 @@ Level                                  Signal routing   Supply pins
 Clocking
 --------
 
-``clk`` is the only clock. It enters at the south-west corner from the lane clock divider. The top builds a trunk from the corner pin along the west band and the south-west seam to a ring in the channels around UPD, and from the ring a balanced distribution to each partition's clock pin and to the top's own register groups in the bands. The farthest partition pin, in the middle of EQ3's inner edge at (196, 222) um, is 418 um from the corner along that route. The top's tree is balanced against each partition's own insertion delay, taken from its timing view.
+``clk`` is the only clock. It enters at the south-west corner from the lane clock divider. The top builds a trunk from the corner pin along the west band and the south-west seam to a ring in the channels around UPD, and from the ring a balanced distribution to each partition's clock pin and to the top's own register groups in the bands. The farthest partition pin, in the middle of EQ3's inner edge at about (198, 227) um, is about 420 um from the corner along that route. The top's tree is balanced against each partition's own insertion delay, taken from its timing view.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ Clocking
      - 120 ps
      - 80 ps target
 
-The partition share of 320 ps is set above what a tree of this size is expected to take in this kit (about 300 ps, estimate), and the trunk's 280 ps covers the 418 um route with repeaters. Clock nets above the leaf level use a non-default rule of double width and spacing. SRAM clock pins are taken off the macro tree and hung on the register tree, because each SRAM launches into and captures from registers in the same slice and must be balanced against them rather than against the other macros.
+The partition share of 320 ps is set above what a tree of this size is expected to take in this kit (about 300 ps, estimate), and the trunk's 280 ps covers the 420 um route with repeaters. Clock nets above the leaf level use a non-default rule of double width and spacing. SRAM clock pins are taken off the macro tree and hung on the register tree, because each SRAM launches into and captures from registers in the same slice and must be balanced against them rather than against the other macros.
 
 Timing budgets
 --------------
