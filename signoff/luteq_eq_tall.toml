@@ -62,3 +62,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains after the floorplan"
+
+# the register bus is 24 bits wide for the update partition; the taps are 8 bits
+[[allow]]
+what = "constant_output"
+names = ["reg_response_data[8]", "reg_response_data[9]", "reg_response_data[10]", "reg_response_data[11]", "reg_response_data[12]", "reg_response_data[13]", "reg_response_data[14]", "reg_response_data[15]", "reg_response_data[16]", "reg_response_data[17]", "reg_response_data[18]", "reg_response_data[19]", "reg_response_data[20]", "reg_response_data[21]", "reg_response_data[22]", "reg_response_data[23]"]
+reason = "the equalizer's registers are 8-bit taps, so the upper 16 bits of a response are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_request_data[8]", "reg_request_data[9]", "reg_request_data[10]", "reg_request_data[11]", "reg_request_data[12]", "reg_request_data[13]", "reg_request_data[14]", "reg_request_data[15]", "reg_request_data[16]", "reg_request_data[17]", "reg_request_data[18]", "reg_request_data[19]", "reg_request_data[20]", "reg_request_data[21]", "reg_request_data[22]", "reg_request_data[23]"]
+reason = "the equalizer's registers are 8-bit taps, so the upper 16 bits of a write are not stored"
