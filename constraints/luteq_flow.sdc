@@ -40,8 +40,10 @@ set_output_delay {*}$outside -max 390 $config_outputs
 set_output_delay {*}$outside -min 0 $config_outputs
 
 # scan
+# scan_en is static through capture, and shift is timed by the shift-mode sign-off at 10 ns
+set_input_delay {*}$outside -max [expr {0.2 * $period}] [get_ports scan_en]
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] $scan_inputs
+set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 $scan_inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

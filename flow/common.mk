@@ -23,6 +23,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 # rows keep off the macros by the row halo alone, so the macro placer adds
 # no halo of its own
 export MACRO_PLACE_HALO = 0 0
+export MACRO_VIA_AT_END = 0
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/pre_floorplan.tcl
@@ -53,3 +54,28 @@ export SCAN_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_INVERTER = INVx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_LOCKUP = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_CLOCK = clk
+
+# clock tree
+export CLOCK_PORT = clk
+export MEMORY_CLOCK_PINS = rclk wclk
+export MEMORY_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export CTS_MAX_SKEW = 60
+export CLOCK_NDR_LAYERS = M4:M5
+export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -apply_ndr none
+# the stock repair would run before the port delays follow the tree, so
+# cts_post.tcl repairs after reading the constraints again
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
+export ROUTING_LAYER_RESERVE = 0.15
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_RCX_RULES = $(RCX_RULES)
+# decap cells laid on the routed layout touched its M1 pin access, so the
+# fill after routing takes filler cells alone; the platform appends its
+# decaps for every threshold voltage unless this overrides it
+override export FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))

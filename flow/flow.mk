@@ -19,12 +19,13 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) \
   'DONT_USE_CELLS=$(PNR_DONT_USE)' \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(call pnr_netlist,$(1)) \
-  SDC_FILE=$(CURDIR)/$(call pnr_sdc,$(1))
+  SDC_FILE=$(CURDIR)/$(call pnr_sdc,$(1)) \
+  FLOW_SDC=$(CURDIR)/$(call pnr_sdc,$(1))
 
-# a partition's abstract is taken from this stage, and each timing view is
-# written in a session with its corner alone, since with several corners
-# loaded every view takes the slow corner's clock to output
-ABSTRACT_STAGE ?= 3_place
+# a partition's abstract is taken from its routed database, and each timing
+# view is written in a session with its corner alone, since with several
+# corners loaded every view takes the slow corner's clock to output
+ABSTRACT_STAGE ?= 6_final
 PNR_VIEW_CORNERS = slow typical fast
 
 # stage, the stage before it, and the scripts it runs besides the stock ones
@@ -37,7 +38,11 @@ PNR_STAGES = \
   3_2_place_iop:3_1_place_gp_skip_io: \
   3_3_place_gp:3_2_place_iop:scan_stitch.tcl \
   3_4_place_resized:3_3_place_gp: \
-  3_5_place_dp:3_4_place_resized:place_repair.tcl
+  3_5_place_dp:3_4_place_resized:place_repair.tcl \
+  4_1_cts:3_place:cts_pre.tcl,cts_post.tcl,clock_nets.tcl \
+  5_1_grt:4_cts:grt_pre.tcl \
+  5_2_route:5_1_grt:route_post.tcl \
+  5_3_fillcell:5_2_route:
 
 stage_field = $(word $(2),$(subst :, ,$(1)) _)
 stage_scripts = $(addprefix flow/scripts/,$(subst $(comma), ,$(word 3,$(subst :, ,$(1)))))
@@ -46,7 +51,7 @@ comma := ,
 PNR_PDN_luteq_eq_wide = pdn_eq.tcl
 PNR_PDN_luteq_eq_tall = pdn_eq.tcl
 PNR_PDN_luteq_upd = pdn_upd.tcl
-PNR_PDN_luteq = pdn_top.tcl
+PNR_PDN_luteq = pdn_top.tcl,pdn_pin_clearance.tcl
 
 # the top is placed on the partitions' abstracts
 PNR_PARTITIONS = luteq_eq_wide luteq_eq_tall luteq_upd
@@ -75,6 +80,29 @@ $(call pnr_results,$(1))/2_floorplan.odb: $(call pnr_results,$(1))/2_4_floorplan
 $(call pnr_results,$(1))/3_place.odb: $(call pnr_results,$(1))/3_5_place_dp.odb
 	$$(call pnr_make,$(1)) do-3_place do-3_place.sdc
 
+$(call pnr_results,$(1))/4_cts.odb: $(call pnr_results,$(1))/4_1_cts.odb
+	$$(call pnr_make,$(1)) do-4_cts
+
+$(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_3_fillcell.odb
+	$$(call pnr_make,$(1)) do-5_route do-5_route.sdc
+
+$(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb
+	$$(call pnr_make,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb
+	$$(call pnr_make,$(1)) do-gds
+
+$(call pnr_dir,$(1))/final.def $(call pnr_dir,$(1))/final.odb: $(call pnr_results,$(1))/6_final.odb
+	cp $(call pnr_results,$(1))/6_final.$$(subst .,,$$(suffix $$@)) $$@
+
+$(call pnr_dir,$(1))/final.gds: $(call pnr_results,$(1))/6_final.gds
+	cp $$< $$@
+
+$(call pnr_dir,$(1))/final.png: $(call pnr_dir,$(1))/final.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen $$(call pnr_make,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  PICTURE_DEF=$(CURDIR)/$$< PICTURE_OUTPUT=$(CURDIR)/$$@ PICTURE_ROUTING=1
+
 $(call pnr_dir,$(1))/%.def: $(call pnr_results,$(1))/%.odb flow/scripts/write_def.tcl
 	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl \
 	  RUN_LOG_NAME_STEM=write_def_$$* DEF_STAGE=$$* DEF_OUTPUT=$(CURDIR)/$$@
@@ -96,6 +124,12 @@ $(call pnr_dir,$(1))/3_place_route.rpt: $(call pnr_results,$(1))/3_place.odb \
 	  RUN_LOG_NAME_STEM=route_check
 	cp $(call pnr_dir,$(1))/logs/asap7/$(1)/base/route_check.log $$@
 
+$(call pnr_dir,$(1))/final_%.rpt: $(call pnr_results,$(1))/6_final.odb \
+    flow/scripts/report_final.tcl
+	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_final.tcl \
+	  RUN_LOG_NAME_STEM=report_final_$$* CORNERS=$$*
+	cp $(call pnr_dir,$(1))/logs/asap7/$(1)/base/report_final_$$*.log $$@
+
 $(call pnr_dir,$(1))/$(1)_%.lib: $(call pnr_results,$(1))/$(ABSTRACT_STAGE).odb \
     flow/scripts/abstract.tcl
 	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
@@ -108,13 +142,21 @@ $(call pnr_dir,$(1))/$(1).lef: $(call pnr_results,$(1))/$(ABSTRACT_STAGE).odb \
 	  RUN_LOG_NAME_STEM=abstract_lef CORNERS=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	  ABSTRACT_SDC=$(CURDIR)/$(call pnr_sdc,$(1)) ABSTRACT_LEF=$(CURDIR)/$$@
 
-.PHONY: floorplan-$(1) place-$(1) route-check-$(1) check-floorplan-$(1) clean-pnr-$(1) abstract-$(1)
+.PHONY: floorplan-$(1) place-$(1) route-check-$(1) cts-$(1) grt-$(1) final-$(1) check-floorplan-$(1) clean-pnr-$(1) abstract-$(1)
 floorplan-$(1): $(call pnr_dir,$(1))/2_floorplan.def $(call pnr_dir,$(1))/2_floorplan.png
 
 place-$(1): $(call pnr_dir,$(1))/3_place.def $(call pnr_dir,$(1))/3_place.png \
     $(call pnr_dir,$(1))/3_place_timing.rpt
 
 route-check-$(1): $(call pnr_dir,$(1))/3_place_route.rpt
+
+cts-$(1): $(call pnr_results,$(1))/4_cts.odb $(call pnr_dir,$(1))/4_cts.def $(call pnr_dir,$(1))/4_cts.png
+
+grt-$(1): $(call pnr_results,$(1))/5_1_grt.odb $(call pnr_dir,$(1))/5_1_grt.def $(call pnr_dir,$(1))/5_1_grt.png
+
+final-$(1): $(call pnr_dir,$(1))/final.def $(call pnr_dir,$(1))/final.gds \
+    $(call pnr_dir,$(1))/final.odb $(call pnr_dir,$(1))/final.png \
+    $(call pnr_dir,$(1))/final_slow.rpt $(call pnr_dir,$(1))/final_fast.rpt
 
 abstract-$(1): $(call pnr_dir,$(1))/$(1).lef \
     $(foreach corner,$(PNR_VIEW_CORNERS),$(call pnr_dir,$(1))/$(1)_$(corner).lib)

@@ -11,3 +11,27 @@ arm_209_place,luteq_upd,3_place,0,0,-8.7,715,,8689,resynthesized netlist; starti
 top_first,luteq,3_place,-462.6,-378781.7,5.5,,,81255,313 um die on placed abstracts; floorplan repair used barred cells
 top_floorplan_list,luteq,3_place,-362.6,-233885.1,7.0,,,81268,barred cells kept out of the floorplan repair
 top_on_abstracts,luteq,3_place,-325.4,-180668.1,7.0,,,81276,top flop ends each chain beside scan_out; worst paths start at scan_en
+cts_memories,luteq_eq_wide,4_cts,0,0,-23.9,,,,memories on a 4x buffer each clocked 110 to 160 ps after the registers; earlier placement with macros off the tracks
+grt_density20,luteq_eq_wide,5_1_grt,,,,46,,,first tree and global route; memories on a 16x buffer each
+grt_density20,luteq_eq_tall,5_1_grt,,,,1,,,first tree and global route
+grt_density20,luteq_upd,5_1_grt,,,,150,,,overflow in the middle band between the memory groups
+grt_reserve,luteq_eq_wide,5_1_grt,,,,14,,,target density 0.10; layer reserve 15%
+grt_reserve,luteq_eq_tall,5_1_grt,,,,1,,,target density 0.10; layer reserve 15%
+grt_reserve,luteq_upd,5_1_grt,,,,4,,,target density 0.10; layer reserve 15%
+route_pin_access,luteq_eq_wide,5_2_route,,,,10,35,,macros on the row grid with pins on tracks
+route_pin_access,luteq_eq_tall,5_2_route,,,,1,1677,,vias 2 nm inside the inner column's pins reached its supply bars
+route_pin_access,luteq_upd,5_2_route,,,,1,0,,
+route_final,luteq_eq_tall,6_final,5.0,0,-27.0,1,0,6423,slow corner; fast setup 61.6 and hold -25.1 at the boundary registers only
+route_final,luteq_upd,6_final,-0.0,-0.1,7.1,1,0,9091,hold at the fast corner; slow hold 18.1
+top_placed_routed_views,luteq,3_place,-168.4,-4260.1,5.2,,,81244,scan_en at 0.2 of the period; routed views but the placed view of luteq_eq_wide
+top_route_spread,luteq,3_place,-166.9,-7411.9,0.9,,,81258,routed views of all three partitions; ideal clocks
+top_route,luteq,3_place,-113.8,-3331.3,4.9,,,81281,south pins gathered below the configuration engine; ideal clocks
+route_halo,luteq_eq_wide,5_2_route,,,,6,58,,rows 2.16 um off the macros; taken back
+route_final,luteq_eq_wide,6_final,-3.0,-15.6,-17.0,8,0,6460,vias at the pins' end; hold at the fast corner misses at the boundary registers only
+signoff_eq_tall_first,luteq_eq_tall,signoff,0.045,0,-29.7,0,0,3490,whole sign-off run; fails structure (bus bits, now allowed), hold at boundary inputs, record
+top_route_spread,luteq,6_final,-140.2,-4579.5,9.0,1,1,81781,stock tree on routed views; one short at an EQ2 edge pin under a channel strap
+top_route_strap_removed,luteq,6_final,-126.0,-3355.1,7.3,1,0,81835,strap piece over an edge pin taken out; cut the EQ2-EQ3 channel rails off VDD; 6 threads
+top_route,luteq,6_final,-145.6,-5931.6,5.8,2,0,81865,strap cut back 1 um from the edge pin; grid connected; 8 threads; 101 of 145 misses in the configuration engine
+route_final_signoff,luteq_eq_wide,signoff_slack,-2.5,-6.7,-18.1,,,6460,sign-off slack and electrical only; electrical passes
+route_final_signoff,luteq_eq_tall,signoff_slack,5.3,0,-29.7,,,6423,sign-off slack and electrical only; electrical passes
+route_final_signoff,luteq_upd,signoff_slack,-1.2,-4.1,5.1,,,9091,sign-off slack and electrical only; electrical passes

@@ -10,7 +10,10 @@ export FLOORPLAN_STYLE = top
 export TOP_BAND = 10
 export TOP_CHANNEL = 8
 export CLOCK_PIN_X = 1.0
-export SOUTH_PINS_FROM = 20
+# reset, configuration and scan pins gather below the configuration engine,
+# which sits in the channel under UPD
+export SOUTH_PINS_FROM = 90
+export SOUTH_PINS_TO = 160
 
 # partitions, from their abstracts
 PARTITIONS = luteq_eq_wide luteq_eq_tall luteq_upd
@@ -21,11 +24,21 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(cal
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_fast.lib))
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_typical.lib))
 export PARTITION_SUPPLY_LAYER = luteq_eq_wide M5 luteq_eq_tall M5 luteq_upd M6
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/pnr/$(block)/final.gds)
 
 # power and routing
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_pin_clearance.tcl
 export MESH_PITCH = 20
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre_top.tcl
+export BUMP_PITCH = 50
+export BUMP_SIZE = 16
 export MAX_ROUTING_LAYER = M7
+
+# clock tree: the partitions' pins are balanced against the insertion
+# delays of their timing views, within the skew target across the hierarchy
+export CTS_MAX_SKEW = 80
+export CLOCK_NDR_LAYERS = M4:M7
 
 # placement: the target density follows the netlist, which is still growing
 export PLACE_DENSITY_LB_ADDON = 0.20

@@ -22,5 +22,6 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_eq.tcl
 export MAX_ROUTING_LAYER = M5
 
-# placement: the target density follows the netlist, which is still growing
-export PLACE_DENSITY_LB_ADDON = 0.20
+# placement: at a higher target density the logic packed into the middle
+# of the outline and overflowed the global route there
+export PLACE_DENSITY_LB_ADDON = 0.10

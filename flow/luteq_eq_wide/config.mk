@@ -17,10 +17,14 @@ export EQ_BOUNDARY_OFFSET = 5.4
 # memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+# vias 6 nm outside the pins of two pairs left the router's last knots,
+# where the pairs with a track at the pins' end routed clean
+export MACRO_VIA_AT_END = 1
 
 # power and routing
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_eq.tcl
 export MAX_ROUTING_LAYER = M5
 
-# placement: the target density follows the netlist, which is still growing
-export PLACE_DENSITY_LB_ADDON = 0.20
+# placement: at a higher target density the logic packed into the middle
+# of the outline and overflowed the global route there
+export PLACE_DENSITY_LB_ADDON = 0.10

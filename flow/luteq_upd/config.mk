@@ -17,6 +17,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 # power and routing
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_upd.tcl
 export MAX_ROUTING_LAYER = M6
+export CLOCK_NDR_LAYERS = M4:M6
 
-# placement: the target density follows the netlist, which is still growing
-export PLACE_DENSITY_LB_ADDON = 0.20
+# placement: at a higher target density the logic packed into the middle
+# of the outline and overflowed the global route there
+export PLACE_DENSITY_LB_ADDON = 0.10

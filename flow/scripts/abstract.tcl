@@ -7,8 +7,13 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 set no_driving_cell 1
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+if { [string match 6_* $::env(ABSTRACT_STAGE)] } {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 if { [env_var_exists_and_non_empty ABSTRACT_LIB] } {
   write_timing_model $::env(ABSTRACT_LIB)

@@ -26,9 +26,116 @@ proc on_grid_y { y } {
   return [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
 }
 
+# the first signal pin on each routing direction must lie on a track of
+# its layer
+proc pins_on_tracks { inst } {
+  set block [$inst getBlock]
+  set checked {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set direction [$layer getDirection]
+    if { $direction in $checked } {
+      continue
+    }
+    lappend checked $direction
+    set grid [$block findTrackGrid $layer]
+    set box [$iterm getBBox]
+    if { $direction == "HORIZONTAL" } {
+      lassign [$grid getGridPatternY 0] origin count step
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [$grid getGridPatternX 0] origin count step
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if { ($center - $origin) % $step != 0 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# a memory's pins end 24 nm short of its supply bars, so a via from the
+# layer above must sit at the pin's outer end or up to 6 nm outside it,
+# never further in, or its enclosure comes too near the bars; returns that
+# distance, or -1
+proc via_distance { inst } {
+  set block [$inst getBlock]
+  set macro [$inst getBBox]
+  set tech [[ord::get_db] getTech]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    lassign [[$block findTrackGrid $above] getGridPatternX 0] origin count step
+    set box [$iterm getBBox]
+    if { [$box xMin] == [$macro xMin] } {
+      set distance [expr {([$box xMin] - $origin) % $step}]
+    } else {
+      set distance [expr {($origin - [$box xMax]) % $step}]
+    }
+    return [expr {$distance <= round(0.006 * [$block getDbUnitsPerMicron]) ? $distance : -1}]
+  }
+  return 0
+}
+
+proc placed_well { inst } {
+  if { ![pins_on_tracks $inst] } {
+    return -1
+  }
+  if { $::env(FLOORPLAN_STYLE) == "top" } {
+    return 0
+  }
+  return [via_distance $inst]
+}
+
+# macros sit on the placement grid with their pins on tracks: the nearest
+# grid position that puts them there is taken
 proc place { inst x y orient } {
-  place_macro -macro_name [$inst getName] -location [list [on_grid_x $x] [on_grid_y $y]] \
-    -orientation $orient -exact
+  lassign $::grid core_x core_y site_width row_height
+  set x [on_grid_x $x]
+  set y [on_grid_y $y]
+  set steps {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8}
+
+  # the top's partitions stand in no row, and their widths are no
+  # multiple of the track pitch, so they move by 2 nm
+  if { $::env(FLOORPLAN_STYLE) == "top" } {
+    set site_width 0.002
+    set row_height 0.002
+    lappend steps 9 -9 10 -10 11 -11 12 -12
+  }
+  # the first position that serves is taken, or with MACRO_VIA_AT_END the
+  # one whose via lies nearest the pins' end
+  set best ""
+  foreach y_step $steps {
+    foreach x_step $steps {
+      $inst setPlacementStatus PLACED
+      set location [list [expr {$x + $x_step * $site_width}] [expr {$y + $y_step * $row_height}]]
+      if { [catch { place_macro -macro_name [$inst getName] -orientation $orient -exact \
+        -location $location }] } {
+        continue
+      }
+      set distance [placed_well $inst]
+      if { $distance >= 0 && ($best == "" || $distance < [lindex $best 0]) } {
+        set best [list $distance $location]
+      }
+      if { $best != "" && (!$::env(MACRO_VIA_AT_END) || [lindex $best 0] == 0) } {
+        break
+      }
+    }
+    if { $best != "" } {
+      break
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 907 "No grid position near ($x, $y) puts the pins of [$inst getName] on tracks."
+  }
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -orientation $orient -exact -location [lindex $best 1]
   set box [$inst getBBox]
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
   utl::report [format "%-48s %-4s %9.3f %9.3f" [$inst getName] $orient \

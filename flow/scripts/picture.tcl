@@ -15,7 +15,9 @@ proc save_placement_picture { } {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  if { ![info exists ::env(PICTURE_ROUTING)] } {
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+  }
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   save_image -width 2000 $::env(PICTURE_OUTPUT)

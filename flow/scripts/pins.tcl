@@ -186,15 +186,15 @@ switch -glob $style {
     }
     want [bits decision_valid] E [expr {$die_height / 2.0}]
 
-    # clock at the south-west corner, the rest of the south edge for
-    # reset, configuration and scan
+    # clock at the south-west corner; reset, configuration and scan
+    # gathered on the south edge below the configuration engine
     want [bits clk] S $::env(CLOCK_PIN_X)
     set south {}
     foreach base {rst_n config_in_valid config_in_ready config_in_data
       config_out_valid config_out_ready config_out_data scan_en scan_in scan_out} {
       lappend south {*}[bits $base]
     }
-    want_spread $south S $::env(SOUTH_PINS_FROM) [expr {$die_width - $::env(SOUTH_PINS_FROM)}]
+    want_spread $south S $::env(SOUTH_PINS_FROM) $::env(SOUTH_PINS_TO)
   }
 }
 

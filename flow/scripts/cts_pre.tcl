@@ -1,0 +1,24 @@
+source $::env(FLOW_SCRIPTS)/clock_nets.tcl
+
+# clock wires are estimated on M5, where the tree runs, rather than at the
+# platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# memories come off the clock while the tree is built, since the builder
+# would give them a macro tree of their own, clocked well before the
+# registers they talk to; cts_post.tcl hangs them on the register tree
+set ::memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach pin $::env(MEMORY_CLOCK_PINS) {
+    set iterm [$inst findITerm $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    lappend ::memory_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+utl::report "Memory clock pins taken off the clock: [llength $::memory_clock_pins]."

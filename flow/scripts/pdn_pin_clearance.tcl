@@ -1,0 +1,67 @@
+# a channel strap on the layer of a partition's edge pins can stand on the
+# pin's own track, with the strap of the layer above along the edge, which
+# shuts the pin in; such a strap is cut back 1 um from the pin, with its
+# vias there, and keeps its other vias, since a channel's rails may hang on
+# a single strap
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.1 * $dbu)}]
+set cut [expr {round(1.0 * $dbu)}]
+set pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$iterm getBBox]
+    if { [$box yMin] > [$outline yMin] && [$box yMax] < [$outline yMax] } {
+      continue
+    }
+    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+    lappend pins [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set trimmed 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if { [$shape isVia] || [[$shape getTechLayer] getDirection] != "VERTICAL" } {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin layer x0 y0 x1 y1
+        if { [$shape getTechLayer] != $layer || [$shape xMin] >= $x1 + $clearance ||
+             [$shape xMax] <= $x0 - $clearance || [$shape yMin] > $y1 + $clearance ||
+             [$shape yMax] < $y0 - $clearance } {
+          continue
+        }
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] sx0 sy0 sx1 sy1
+        if { $y1 - $clearance <= $sy0 } {
+          lassign [list [expr {$y1 + $cut}] $sy1] keep0 keep1
+        } else {
+          lassign [list $sy0 [expr {$y0 - $cut}]] keep0 keep1
+        }
+        foreach via [$swire getWires] {
+          if { [$via isVia] && [$via xMin] < $sx1 && [$via xMax] > $sx0 &&
+               [$via yMax] > $sy0 && [$via yMin] < $sy1 &&
+               ([$via yMax] <= $keep0 || [$via yMin] >= $keep1) } {
+            odb::dbSBox_destroy $via
+          }
+        }
+        set type [$shape getWireShapeType]
+        odb::dbSBox_destroy $shape
+        if { $keep1 > $keep0 } {
+          odb::dbSBox_create $swire $layer $sx0 $keep0 $sx1 $keep1 $type
+        }
+        incr trimmed
+        break
+      }
+    }
+  }
+}
+utl::report "Straps cut back from partition edge pins: $trimmed."
