@@ -41,12 +41,14 @@ set_output_delay {*}$outside -max $registered $decisions
 set_output_delay {*}$outside -min 0 $decisions
 
 # boundary decisions, sliced and sent in the same cycle
+# The receiver's 20% leaves no room for hold buffers when the decision may arrive with the clock, so
+# the source guarantees 10% of the period from its mean clock arrival and the receiver counts on it.
 set boundary_inputs [get_ports {boundary_prev_in* boundary_next_in*}]
 set_input_delay {*}$outside -max [expr {0.8 * $period}] $boundary_inputs
-set_input_delay {*}$outside -min 0 $boundary_inputs
+set_input_delay {*}$outside -min [expr {0.1 * $period}] $boundary_inputs
 set boundary_outputs [get_ports {boundary_first_out* boundary_last_out*}]
 set_output_delay {*}$outside -max [expr {0.5 * $period}] $boundary_outputs
-set_output_delay {*}$outside -min 0 $boundary_outputs
+set_output_delay {*}$outside -min [expr {-0.1 * $period}] $boundary_outputs
 
 # updates to the update partition
 set updates [get_ports {update_valid* update_pattern* update_error*}]

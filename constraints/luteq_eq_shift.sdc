@@ -34,3 +34,7 @@ set_input_delay {*}$outside -min 0 $inputs
 
 set_output_delay {*}$outside -max $half [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# boundary decisions keep the minimum that their source guarantees in the functional mode
+set_input_delay {*}$outside -min 70.9 [get_ports {boundary_prev_in* boundary_next_in*}]
+set_output_delay {*}$outside -min -70.9 [get_ports {boundary_first_out* boundary_last_out*}]

@@ -28,10 +28,12 @@ top_route_spread,luteq,3_place,-166.9,-7411.9,0.9,,,81258,routed views of all th
 top_route,luteq,3_place,-113.8,-3331.3,4.9,,,81281,south pins gathered below the configuration engine; ideal clocks
 route_halo,luteq_eq_wide,5_2_route,,,,6,58,,rows 2.16 um off the macros; taken back
 route_final,luteq_eq_wide,6_final,-3.0,-15.6,-17.0,8,0,6460,vias at the pins' end; hold at the fast corner misses at the boundary registers only
-signoff_eq_tall_first,luteq_eq_tall,signoff,0.045,0,-29.7,0,0,3490,whole sign-off run; fails structure (bus bits, now allowed), hold at boundary inputs, record
+signoff_eq_tall_first,luteq_eq_tall,signoff,0.045,0,-29.7,0,0,3490,"whole sign-off run; fails structure (bus bits, now allowed), hold at boundary inputs and record"
 top_route_spread,luteq,6_final,-140.2,-4579.5,9.0,1,1,81781,stock tree on routed views; one short at an EQ2 edge pin under a channel strap
 top_route_strap_removed,luteq,6_final,-126.0,-3355.1,7.3,1,0,81835,strap piece over an edge pin taken out; cut the EQ2-EQ3 channel rails off VDD; 6 threads
 top_route,luteq,6_final,-145.6,-5931.6,5.8,2,0,81865,strap cut back 1 um from the edge pin; grid connected; 8 threads; 101 of 145 misses in the configuration engine
 route_final_signoff,luteq_eq_wide,signoff_slack,-2.5,-6.7,-18.1,,,6460,sign-off slack and electrical only; electrical passes
 route_final_signoff,luteq_eq_tall,signoff_slack,5.3,0,-29.7,,,6423,sign-off slack and electrical only; electrical passes
 route_final_signoff,luteq_upd,signoff_slack,-1.2,-4.1,5.1,,,9091,sign-off slack and electrical only; electrical passes
+boundary_budget,luteq_eq_wide,signoff_slack,19.5,0,10.4,,0,,"boundary min delay of 10% of the period in both partitions; sign-off slack and electrical pass"
+boundary_budget,luteq_eq_tall,5_2_route,,,,,31,,"31 router violations at the outer SRAM column back edge; final report stops"

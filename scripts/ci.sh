@@ -50,18 +50,20 @@ for level in $levels; do
   step "equivalence_$level" make "equiv-$level"
 done
 
-# layout through placement, the partitions side by side, then the top on their abstracts
+# layout, the partitions side by side, then the top on their routed abstracts
 layout() {
   local level=$1
-  step "placement_$level" make "place-$level" PNR_CORES=4
+  local cores=$2
+  step "placement_$level" make "place-$level" PNR_CORES=$cores
   step "floorplan_$level" make "check-floorplan-$level"
   step "early_$level" bash -c "signoff run signoff/$level.toml --early build/pnr/$level/3_place.def --out $log_dir/early-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'"
+  step "routing_$level" make "final-$level" PNR_CORES=$cores
 }
 for level in $partitions; do
-  layout "$level" &
+  layout "$level" 4 &
 done
 wait
-layout luteq
+layout luteq 8
 
 echo
 for result in "$log_dir"/*.result; do

@@ -19,12 +19,23 @@ sdc = ["constraints/luteq_eq_shift.sdc"]
 [[timing.port]]
 name = "boundary_*_in"
 modes = ["func"]
-input_pct = [0, 80]
+input_pct = [10, 80]
 
 [[timing.port]]
 name = "boundary_*_out"
 modes = ["func"]
-output_pct = [0, 50]
+output_pct = [-10, 50]
+
+# in shift the boundary decisions keep the source's 71 ps minimum, since the scan flops' data pins are still checked
+[[timing.port]]
+name = "boundary_*_in"
+modes = ["shift"]
+input_ns = [0.0709, 5.0]
+
+[[timing.port]]
+name = "boundary_*_out"
+modes = ["shift"]
+output_ns = [-0.0709, 5.0]
 
 [[timing.port]]
 name = "scan_*"
