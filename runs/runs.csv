@@ -37,3 +37,7 @@ route_final_signoff,luteq_eq_tall,signoff_slack,5.3,0,-29.7,,,6423,sign-off slac
 route_final_signoff,luteq_upd,signoff_slack,-1.2,-4.1,5.1,,,9091,sign-off slack and electrical only; electrical passes
 boundary_budget,luteq_eq_wide,signoff_slack,19.5,0,10.4,,0,,"boundary min delay of 10% of the period in both partitions; sign-off slack and electrical pass"
 boundary_budget,luteq_eq_tall,5_2_route,,,,,31,,"31 router violations at the outer SRAM column back edge; final report stops"
+eco_hold_first_budget,luteq_eq_tall,eco,5.3,0,-14.5,,0,6424,boundary inputs at a 0 minimum; SLVT boundary flops; 7 delay cells and 4 slower input buffers; hold SS -2.9 and TT -10.7
+eco_hold_first_budget,luteq_eq_wide,eco,4.5,0,-15.4,,0,6460,layout's own timing only; SLVT boundary flops and 8 slower input buffers; no delay cell fits under the slow setup
+eco_hold,luteq_eq_tall,eco,5.3,0,5.4,,0,6425,boundary minimum 10%; 16 delay cells before the boundary output buffers; slack electrical and routing pass
+eco_hold,luteq_eq_wide,eco,19.5,0,10.4,,0,6431,layout routed again with the new budget; no hold miss so unchanged; slack electrical and routing pass
