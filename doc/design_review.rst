@@ -60,23 +60,23 @@ The plan was reviewed against the requirements before design work began, by work
    * - R10
      - Macros at the 20.4 um slice pitch leave 12 um gaps, and the top's bands and channels give rows of 4 to 8 um. Rows under 14 um beside a macro get no taps from the flow, and the 400 or so hold buffers of each macro would land in them.
      - medium
-     - Back-to-back pairs at a 40.8 um pitch in the wide outline, which leaves 24 um gaps. The floorplan script places a tap in every row segment under 14 um, at every level.
-     - CI floorplan check (``scripts/check_floorplan.py``) and early sign-off on each placed level
+     - Back-to-back pairs at a 40.8 um pitch in the wide outline, which leaves 24 um gaps (41.8 um and 25.1 um on the 209 um arm as built). The floorplan script places a tap in every row segment under 14 um, at every level.
+     - CI floorplan check (``scripts/check_floorplan.py``: every row segment tapped at every level) and early sign-off on each placed level (tap rule passes)
    * - R11
      - Staggered columns in the tall outline. The second column runs 13 um past the 204 um outline, and pulled inside it leaves 4 um gaps. The inner column's M4 pins face the other column's obstructed back, with only vertical M5 above.
      - medium
      - Two back-to-back columns near the inner edge, the inner one mirrored so that its pins face a strip of at least 14 um along the inner edge.
-     - CI floorplan check and early sign-off on each placed level
+     - CI floorplan check and early sign-off on each placed level; ``luteq_eq_tall`` placed and routed (run ``route_final``: a final global-route overflow of 1 track, closed by the router with no violation); after the boundary budget change its route leaves 31 violations at the outer column's edge, listed
    * - R12
      - Boundary pins at both ends of an arm. In the pinwheel an arm's near end faces the die band, so the unregistered path from the previous EQ would detour round the corner through the band.
      - low
      - Pins from the previous EQ on the inner edge beside slices 0 and 1, pins to the next EQ at the far end.
-     - CI floorplan check (pin sides), and the seam paths in the flat timing script, not yet run
+     - CI floorplan check (pin sides) at every level; the seam paths in the flat timing script, not yet run
    * - R13
      - Clock insertion split as 380 ps of trunk and 220 ps of partition tree. A tree for a partition of this size is expected to take about 300 ps in this kit, so the partition share is missed, while the trunk needs only about 200 to 250 ps for its route (estimates).
      - medium
      - Trunk and ring 280 ps, partition tree 320 ps, margin 50 ps.
-     - clock insertion and skew script, not yet run
+     - partition trees measured at 247 to 309 ps (``luteq_eq_tall``) and 200 to 232 ps (``luteq_upd``), and the top's arrival at the partition pins at 215 to 297 ps (runs ``route_final``, ``top_route``); the flat clock insertion and skew script has not run
    * - R14
      - A 20% share for the top on a partition crossing. 142 ps less 21 ps of uncertainty and 32 ps of OCV on the unshared clock paths leaves 9 ps of wire at 80 ps of skew, and a failure at the 120 ps limit.
      - medium
@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before design work began, by work
      - Reset asserted asynchronously reaches synchronous logic without timing, and the port handshakes depend on it untimed, so part of the lane can enter reset a cycle before the rest while a handshake completes.
      - high
      - Both edges of ``rst_n`` are synchronized by plain flops. Each level registers the synchronized reset again, and the handshake qualifiers come from that registered reset.
-     - bench run reset_traffic, and the sign-off crossings check, not yet run
+     - bench run reset_traffic, the four-state reset check, and the sign-off crossings check on ``luteq_eq_tall`` (passed; the top's not yet run)
    * - S4
      - A tap apply that waits for a frame can mix two tap sets. While the apply waits through an idle, the write of a later set reaches the shadow taps before the copy, and the frame takes part of each set.
      - medium
@@ -111,6 +111,6 @@ The plan was reviewed against the requirements before design work began, by work
      - The frame valid that arrives with its window is too late for every clock gate. It would have to cross a channel and reach the enables of every gate in four partitions within the cycle.
      - high
      - ``frame_advance`` comes one cycle ahead of the window and is registered in local copies beside the gates, which enable them in the next cycle.
-     - placed timing of the advance paths, not yet run
+     - placed and routed timing of the partitions (clock-gate enables are timed there): ``luteq_eq_wide`` passes sign-off slack (run ``boundary_budget``)
 
 The same review recomputed and found sound: the 760-bit update and 71-bit refresh widths, the mapping of patterns onto 128 copy words of eight entries and 16 banks of 64 words, the write at T0+5 within the 7-cycle bound, forwarding from two writes for a two-cycle read-modify-write, the 1,024-cycle refresh pass, the pinwheel geometry with 8 um channels and 10 um bands, slice order kept under R180, utilization of 63.5% (EQ) and 55.8% (UPD) from the outlines, windows of 13 to 18 samples over the range of ``TAPS``, and every level under the sign-off capacity. U5 was estimated at about 10 ps over at the slow corner, and the write moves to T0+6 if its early trial misses.
