@@ -5,6 +5,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tests/latency/latency.mk
 -include tests/netsim.mk
+-include scripts/checks.mk
 
 SHELL := /bin/bash
 
