@@ -8,59 +8,59 @@ Cycles are counted at rising edges of ``clk``. "Cycle c" is the interval between
 Sizing
 ------
 
-========================= ======= =================================================
-Parameter                 Value   Meaning
-========================= ======= =================================================
-``TAPS``                  9       FFE taps, 4 to 9 accepted
-``PRE_TAPS``              2       pre-cursor taps, fixed
-``POST_TAPS``             TAPS-3  post-cursor taps
-``WINDOW``                TAPS+9  samples in one equalizer's window
-========================= ======= =================================================
+============= ====== =================================
+Parameter     Value  Meaning
+============= ====== =================================
+``TAPS``      9      FFE taps, 4 to 9 accepted
+``PRE_TAPS``  2      pre-cursor taps, fixed
+``POST_TAPS`` TAPS-3 post-cursor taps
+``WINDOW``    TAPS+9 samples in one equalizer's window
+============= ====== =================================
 
 All four equalizer instances use the same module with no parameter overridden. ``TAPS`` is set in the package ``luteq_pkg``.
 
 Number formats
 --------------
 
-=================== ======== ========================================================
-Quantity            Bits     Format
-=================== ======== ========================================================
-sample x            8        two's complement integer
-tap                 8        two's complement, value = code / 64
-FFE output y        8        two's complement integer
-correction c        8        two's complement integer
-error u             9        two's complement integer
-pattern             10       five decisions, oldest in bits 9:8
-master mean m       24       two's complement, 15 fraction bits (value = m / 2^15)
-hit count           16       unsigned, saturating
-step                4        unsigned, shift count 0 to 15
-counters            24       unsigned, saturating
-=================== ======== ========================================================
+============= ==== =====================================================
+Quantity      Bits Format
+============= ==== =====================================================
+sample x      8    two's complement integer
+tap           8    two's complement, value = code / 64
+FFE output y  8    two's complement integer
+correction c  8    two's complement integer
+error u       9    two's complement integer
+pattern       10   five decisions, oldest in bits 9:8
+master mean m 24   two's complement, 15 fraction bits (value = m / 2^15)
+hit count     16   unsigned, saturating
+step          4    unsigned, shift count 0 to 15
+counters      24   unsigned, saturating
+============= ==== =====================================================
 
 A PAM4 decision is a 2-bit code d from 0 to 3. Its ideal level L(d) is -96, -32, 32 and 96 for d = 0, 1, 2 and 3. The slicer gives d = 0 for v < -64, d = 1 for -64 <= v < 0, d = 2 for 0 <= v < 64 and d = 3 for v >= 64.
 
 Top-level ports
 ---------------
 
-===================== ===== ====== ===============================================================
-Port                  Dir   Width  Description
-===================== ===== ====== ===============================================================
-``clk``               in    1      clock, 709 ps
-``rst_n``             in    1      reset, active low, asynchronous to ``clk``
-``sample_data``       in    320    sample i of the frame in bits 8i+7:8i, sample 0 first in time
-``sample_valid``      in    1      a frame is presented
-``decision_data``     out   80     decision code of symbol i in bits 2i+1:2i
-``decision_valid``    out   1      a frame of decisions is presented
-``config_in_data``    in    32     configuration word
-``config_in_valid``   in    1      configuration word presented
-``config_in_ready``   out   1      configuration word accepted
-``config_out_data``   out   32     response word
-``config_out_valid``  out   1      response word presented
-``config_out_ready``  in    1      response word accepted
-``scan_en``           in    1      scan shift enable, 0 in functional operation
-``scan_in``           in    8      scan chain inputs
-``scan_out``          out   8      scan chain outputs
-===================== ===== ====== ===============================================================
+==================== === ===== =============================================================
+Port                 Dir Width Description
+==================== === ===== =============================================================
+``clk``              in  1     clock, 709 ps
+``rst_n``            in  1     reset, active low, asynchronous to ``clk``
+``sample_data``      in  320   sample i of the frame in bits 8i+7:8i, sample 0 first in time
+``sample_valid``     in  1     a frame is presented
+``decision_data``    out 80    decision code of symbol i in bits 2i+1:2i
+``decision_valid``   out 1     a frame of decisions is presented
+``config_in_data``   in  32    configuration word
+``config_in_valid``  in  1     configuration word presented
+``config_in_ready``  out 1     configuration word accepted
+``config_out_data``  out 32    response word
+``config_out_valid`` out 1     response word presented
+``config_out_ready`` in  1     response word accepted
+``scan_en``          in  1     scan shift enable, 0 in functional operation
+``scan_in``          in  8     scan chain inputs
+``scan_out``         out 8     scan chain outputs
+==================== === ===== =============================================================
 
 ``sample_valid`` and ``decision_valid`` have no backpressure. The timing-recovery block presents a frame on average in 53.125 of every 56.4 cycles. ``decision_valid`` is high for exactly one cycle for every frame of decisions, and the FEC must take it in that cycle.
 
@@ -183,16 +183,16 @@ Register bus
 
 The top's configuration engine reaches each partition over a register bus with one request outstanding. The request and response are registered on both sides.
 
-============================ ===== ====== ============================================
-Port                         Dir   Width  Description
-============================ ===== ====== ============================================
-``reg_request_valid``        in    1      request in this cycle, one cycle long
-``reg_request_write``        in    1      1 write, 0 read
-``reg_request_address``      in    8      register address
-``reg_request_data``         in    24     write data
-``reg_response_valid``       out   1      response in this cycle, one cycle long
-``reg_response_data``        out   24     read data, zero for a write
-============================ ===== ====== ============================================
+======================= === ===== ======================================
+Port                    Dir Width Description
+======================= === ===== ======================================
+``reg_request_valid``   in  1     request in this cycle, one cycle long
+``reg_request_write``   in  1     1 write, 0 read
+``reg_request_address`` in  8     register address
+``reg_request_data``    in  24    write data
+``reg_response_valid``  out 1     response in this cycle, one cycle long
+``reg_response_data``   out 24    read data, zero for a write
+======================= === ===== ======================================
 
 A request valid in cycle c is registered by the partition at the end of cycle c. A plain register acts (is written, or read) in cycle c+1 and loads the response register at its end, so ``reg_response_valid`` is high in cycle c+2. The engine registers the response at the end of cycle c+2 and can issue its next request, registered at the end of cycle c+3, valid at the partition in cycle c+4. An address that holds no register reads zero and ignores writes.
 
@@ -209,15 +209,15 @@ At the advance edge that loads E1 with a window carrying ``tap_apply``, the acti
 
 Update partition registers:
 
-========== ====== ===== ============================================================ ======
-Address    Access Bits  Register                                                     Reset
-========== ====== ===== ============================================================ ======
-0x00       RW     3:0   step                                                         6
-0x01       RO     23:0  dropped-update counter                                       0
-0x02       RW     23:0  entry mean stage                                             0
-0x03       RW     15:0  entry hit stage                                              0
-0x04       WO     10:0  entry command: bit 10 = 1 preload, 0 readback, bits 9:0 pattern
-========== ====== ===== ============================================================ ======
+========== ====== ===== ================================================================= ======
+Address    Access Bits  Register                                                          Reset
+========== ====== ===== ================================================================= ======
+0x00       RW     3:0   step                                                              6
+0x01       RO     23:0  dropped-update counter                                            0
+0x02       RW     23:0  entry mean stage                                                  0
+0x03       RW     15:0  entry hit stage                                                   0
+0x04       WO     10:0  entry command: bit 10 = 1 preload, 0 readback, bits 9:0 pattern   none
+========== ====== ===== ================================================================= ======
 
 A write to 0x04 starts a configuration access to bank ``pattern[3:0]``. If its request is valid at the partition in cycle c, the access takes part in the bank decisions from cycle c+2. If the access is decided in cycle d, a preload writes {hit stage, mean stage} to the entry at the end of cycle d+3, and a readback loads both stages with the entry's value (after forwarding) at the end of cycle d+3. In both cases the response register is loaded at the end of cycle d+3, so the response is valid in cycle d+4.
 
@@ -243,13 +243,13 @@ A preload's first data word carries the mean in bits 23:0 and its second the hit
 
 Every packet gets one response. Its first word is a status header with bit 31 set, the opcode in bits 30:27, the status in bits 26:24 and zero in bits 23:0. A status of 0 (OK) is followed by the packet's data words, each with bit 31 clear and the value in bits 23:0. A status of 1 (BUSY) or 2 (BAD) has no data words.
 
-======= ========================================================================================
-Status  Cause
-======= ========================================================================================
-0 OK    done
-1 BUSY  write tap while a tap apply is pending, nothing written
-2 BAD   opcode 0 or 9 to 15, tap index TAPS or above, counter select 2 or 3, nothing done
-======= ========================================================================================
+====== =================================================================================
+Status Cause
+====== =================================================================================
+0 OK   done
+1 BUSY write tap while a tap apply is pending, nothing written
+2 BAD  opcode 0 or 9 to 15, tap index TAPS or above, counter select 2 or 3, nothing done
+====== =================================================================================
 
 The engine takes one packet at a time. ``config_in_ready`` is high while the engine waits for a header or for the data words of a packet, and low from the cycle after a packet's last word until its response has been taken. The engine acts in this order:
 
@@ -258,19 +258,19 @@ The engine takes one packet at a time. ``config_in_ready`` is high while the eng
 - Once the last word of a packet is accepted at the end of cycle a, the engine executes it from cycle a+1, issuing its register-bus requests one after the other, the first registered at the end of cycle a+1 and each next one at the end of the cycle after the previous response was registered.
 - When the last response has been registered at the end of cycle r (or at the end of cycle a+1 for a packet with no request), the response words are offered on ``config_out_*`` from cycle r+1, one after the other. After the last word is taken, the engine waits for a header again.
 
-======================== ================================================================
-Packet                   Register-bus requests, in order
-======================== ================================================================
-write tap                write 0x00+k to all four equalizers at once, unless BUSY or BAD
-read tap                 read 0x00+k or 0x10+k of the selected equalizer
-apply taps               none, the apply becomes pending
-write step               write 0x00 of the update partition
-read step                read 0x00 of the update partition
-preload                  write 0x02, write 0x03, write 0x04 with bit 10 set
-readback                 write 0x04 with bit 10 clear, read 0x02, read 0x03
-read counter 0           read 0x01 of the update partition
-read counter 1           none, the top's discarded-word counter
-======================== ================================================================
+============== ===============================================================
+Packet         Register-bus requests, in order
+============== ===============================================================
+write tap      write 0x00+k to all four equalizers at once, unless BUSY or BAD
+read tap       read 0x00+k or 0x10+k of the selected equalizer
+apply taps     none, the apply becomes pending
+write step     write 0x00 of the update partition
+read step      read 0x00 of the update partition
+preload        write 0x02, write 0x03, write 0x04 with bit 10 set
+readback       write 0x04 with bit 10 clear, read 0x02, read 0x03
+read counter 0 read 0x01 of the update partition
+read counter 1 none, the top's discarded-word counter
+============== ===============================================================
 
 The discarded-word counter is 24 bits wide and saturates.
 
@@ -282,21 +282,21 @@ Taps are written into the shadow registers of all four equalizers and take effec
 Requests that meet
 ------------------
 
-==================================================================== ======================================================================
+==================================================================== ===================================================================================
 Case                                                                 Outcome
-==================================================================== ======================================================================
+==================================================================== ===================================================================================
 40 updates for one bank in one cycle                                 one is accepted by round robin, 39 are dropped and counted
 refresh read, configuration access and update on one bank, one cycle refresh reads, the access waits one cycle, the updates are dropped
 preload and update to one word in flight                             applied in the order of their decision cycles, each on the other's result
 readback of a word with writes in flight                             returns the entry after every write decided before the readback
-lookup read and refresh write of one copy word at one edge          the lookup gets the old word
-tap change against frames in flight                                 frames issued before the apply window keep the old taps, the rest use the new
+lookup read and refresh write of one copy word at one edge           the lookup gets the old word
+tap change against frames in flight                                  frames issued before the apply window keep the old taps, the rest use the new
 configuration packets during the sweep                               not accepted, ``config_in_ready`` is low
 reset in the middle of a packet                                      the packet is abandoned, after the sweep data words are discarded up to a header
 reset in the middle of a frame sequence                              frames in flight are lost, history restarts from zero
 reset in the middle of a response                                    the response is abandoned, ``config_out_valid`` falls in the first reset cycle
 ``config_out_ready`` held low                                        the engine holds its response and accepts nothing more, samples and decisions go on
-==================================================================== ======================================================================
+==================================================================== ===================================================================================
 
 Equalizer partition ports
 -------------------------
@@ -329,16 +329,16 @@ Port                         Dir   Width       Description
 Update partition ports
 ----------------------
 
-============================ ===== ====== =========================================================
-Port                         Dir   Width  Description
-============================ ===== ====== =========================================================
-``update_valid``             in    40     symbol 10q+s from slice s of equalizer q
-``update_pattern``           in    400    pattern of symbol i in bits 10i+9:10i
-``update_error``             in    360    error of symbol i in bits 9i+8:9i
-``refresh_valid``            out   4      copy q for equalizer q
-``refresh_address``          out   28     copy q in bits 7q+6:7q
-``refresh_data``             out   256    copy q in bits 64q+63:64q
-============================ ===== ====== =========================================================
+=================== === ===== ========================================
+Port                Dir Width Description
+=================== === ===== ========================================
+``update_valid``    in  40    symbol 10q+s from slice s of equalizer q
+``update_pattern``  in  400   pattern of symbol i in bits 10i+9:10i
+``update_error``    in  360   error of symbol i in bits 9i+8:9i
+``refresh_valid``   out 4     copy q for equalizer q
+``refresh_address`` out 28    copy q in bits 7q+6:7q
+``refresh_data``    out 256   copy q in bits 64q+63:64q
+=================== === ===== ========================================
 
 Clock, reset, scan and register-bus ports are as in the equalizer. The four refresh copies are equal.
 

@@ -146,14 +146,14 @@ Refresh
 
 The sequencer reads pattern p = 0, 1, ..., 1023, one a cycle, through U3 to U5, so it sees forwarded values. Eight consecutive patterns make one copy word, which leaves with its 7-bit address every eight cycles from four output registers, one on each UPD edge. Each EQ registers it at its inner edge and writes it into all ten copies.
 
-============================================ ====================================
-Quantity                                     Value
-============================================ ====================================
-refresh pass                                 1,024 cycles (1,024 patterns, one a cycle)
-refresh words per pass                       128, one every 8 cycles
-refresh slots per bank and pass              64 (1,024 / 16), 6.25% of the bank's slots
-slots left for updates per bank and pass     960
-============================================ ====================================
+======================================== ==========================================
+Quantity                                 Value
+======================================== ==========================================
+refresh pass                             1,024 cycles (1,024 patterns, one a cycle)
+refresh words per pass                   128, one every 8 cycles
+refresh slots per bank and pass          64 (1,024 / 16), 6.25% of the bank's slots
+slots left for updates per bank and pass 960
+======================================== ==========================================
 
 Configuration
 -------------
@@ -191,12 +191,12 @@ Across the die the outlines add up as 10 + 76 + 8 + 125 + 8 + 76 + 10 = 313 um, 
 
 The plan sized the outlines from estimated cell counts (64,000 cells of 0.11 um2 for an EQ, 39,000 for UPD), which gave 63.5% and 55.8% in outlines of 76 x 204 and 120 x 120 um on a 308 um die. The outlines were then sized again from the synthesized netlists. Utilization counts standard cells after the scan swap, taps and the macros' LEF area over the core rows, as sign-off reports it.
 
-======= ============ ========== =========== ========= ========= ===========
-Level   Outline (um) Core (um2) Cells (um2) Taps (um2) SRAMs (um2) Utilization
-======= ============ ========== =========== ========= ========= ===========
-EQ      76 x 209     15,247     3,078       124       2,809     39.4%
-UPD     125 x 125    15,019     4,487       160       3,745     55.9%
-======= ============ ========== =========== ========= ========= ===========
+===== ============ ========== =========== ========== =========== ===========
+Level Outline (um) Core (um2) Cells (um2) Taps (um2) SRAMs (um2) Utilization
+===== ============ ========== =========== ========== =========== ===========
+EQ    76 x 209     15,247     3,078       124        2,809       39.4%
+UPD   125 x 125    15,019     4,487       160        3,745       55.9%
+===== ============ ========== =========== ========== =========== ===========
 
 UPD sets the rest. Its cells and SRAMs need a side of 122.4 um at 56%, so it is 125 um square. The pinwheel ties each arm's length to the next arm's short side, a channel and UPD (76 + 8 + 125 = 209 um). At 63% an EQ would need a short side of about 53.5 um, and the two stacked SRAM columns would then leave gaps of 3.7 um, through which every wire between the slices and the inner strip must cross. A trial global route of that outline overflowed on 12,485 tracks (tall) and 2,070 (wide), so the EQ keeps its 76 um short side and starts at 39.4%, against the 63% required. The run records give the figures. The die is 313 x 313 um (97,969 um2), and the top's own area is the die less the five outlines, that is the bands and channels.
 
@@ -257,13 +257,13 @@ The flow gives no tap cells to a row shorter than 14 um beside a macro. The floo
 Layers
 ~~~~~~
 
-====================================== ================ ==================
-Level                                  Signal routing   Supply pins
-====================================== ================ ==================
-``luteq_eq_tall``, ``luteq_eq_wide``   M1 to M5         M5
-``luteq_upd``                          M1 to M6         M6
-``luteq``                              M1 to M7         mesh on M8 and M9
-====================================== ================ ==================
+==================================== ============== =================
+Level                                Signal routing Supply pins
+==================================== ============== =================
+``luteq_eq_tall``, ``luteq_eq_wide`` M1 to M5       M5
+``luteq_upd``                        M1 to M6       M6
+``luteq``                            M1 to M7       mesh on M8 and M9
+==================================== ============== =================
 
 Clocking
 --------
@@ -295,12 +295,12 @@ Setup is closed at SS, 0.63 V, 100 C, with 5% OCV on cell and net delays. Hold i
 
 Every path that crosses a partition boundary starts and ends at a register, except the boundary decisions. Port budgets are set against the mean clock arrival at the level's port registers.
 
-=================================== ====================== ================================ ======================
-Path                                Source                 Top                              Receiver
-=================================== ====================== ================================ ======================
-registered crossing                 35% (248 ps)           30% (213 ps)                     35% (248 ps)
-boundary decisions                  50% (355 ps)           30% (213 ps)                     20% (142 ps)
-=================================== ====================== ================================ ======================
+=================== ============ ============ ============
+Path                Source       Top          Receiver
+=================== ============ ============ ============
+registered crossing 35% (248 ps) 30% (213 ps) 35% (248 ps)
+boundary decisions  50% (355 ps) 30% (213 ps) 20% (142 ps)
+=================== ============ ============ ============
 
 Each side's share holds its own 21 ps of setup uncertainty. The top's 213 ps holds the wire, the 80 ps skew target and the OCV of the clock paths that the two sides do not share, about 45 ps (5% late on one side and 5% early on the other, over roughly 450 ps of unshared clock path). That leaves 88 ps of wire and repeaters at the skew target and 48 ps at the 120 ps limit. A 20% share for the top would have left 9 ps at the target. In each partition's constraints a registered port has an external delay of 65% (461 ps), a boundary input 80% (567 ps) and a boundary output 50% (355 ps).
 

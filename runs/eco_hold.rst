@@ -1,5 +1,5 @@
 Hold repair on the routed partitions
-===================================
+====================================
 
 Each equalizer partition receives its neighbours' boundary decisions on ``boundary_prev_in`` and ``boundary_next_in`` (four bits each) and captures them in ``u_eq.previous_e6`` and ``u_eq.next_e6``. The first whole sign-off of ``luteq_eq_tall`` (run ``signoff_eq_tall_first``) met setup by 0.045 ps and missed hold at every corner on these eight endpoints, by up to 29.7 ps. The hold change in ``flow/scripts/eco_hold.tcl`` works on the flow's final database and is run by the targets ``eco-<level>`` of ``flow/eco.mk`` (``make -f flow/eco.mk eco-luteq_eq_tall``), which write ``final.odb``, ``final.def``, ``final.gds`` and ``final.png`` to ``build/pnr-eco/<level>/``. The stream is merged from the new DEF in the same way as in the flow's final stage, with the register files' empty layouts allowed.
 

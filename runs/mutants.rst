@@ -5,14 +5,14 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
 
 Top level, seven runs (``signoff run signoff/luteq.toml --only coverage,mutants``, 13.5 minutes on four jobs): coverage and mutants passed, with four survivors.
 
-===================================================================== ===========================================
-Survivor                                                              Outcome
-===================================================================== ===========================================
-a Booth row of tap 8 in slice 0 of EQ1, bit 5 stuck at 0              killed by ``tap_codes`` (decision of symbol 10)
-Booth recoding of active tap 1 in EQ1, ``~two`` stuck at 1            killed by ``tap_codes`` (active tap readback)
-sweep compare ``cycle < 64`` with ``cycle[5]`` inverted               equivalent, see below
-tap write enable of EQ2 with ``request_valid & request_write`` inverted  killed by ``tap_codes`` (shadow tap 6 readback)
-===================================================================== ===========================================
+======================================================================= ===============================================
+Survivor                                                                Outcome
+======================================================================= ===============================================
+a Booth row of tap 8 in slice 0 of EQ1, bit 5 stuck at 0                killed by ``tap_codes`` (decision of symbol 10)
+Booth recoding of active tap 1 in EQ1, ``~two`` stuck at 1              killed by ``tap_codes`` (active tap readback)
+sweep compare ``cycle < 64`` with ``cycle[5]`` inverted                 equivalent, see below
+tap write enable of EQ2 with ``request_valid & request_write`` inverted killed by ``tap_codes`` (shadow tap 6 readback)
+======================================================================= ===============================================
 
 The sweep counter is 7 bits wide, and ``cycle < 64`` is exactly ``cycle[6] == 0``, so inverting bit 5 gives the same value for all 128 counts. The banks are written in the same cycles with the same words under any input.
 
