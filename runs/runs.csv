@@ -41,3 +41,4 @@ eco_hold_first_budget,luteq_eq_tall,eco,5.3,0,-14.5,,0,6424,boundary inputs at a
 eco_hold_first_budget,luteq_eq_wide,eco,4.5,0,-15.4,,0,6460,layout's own timing only; SLVT boundary flops and 8 slower input buffers; no delay cell fits under the slow setup
 eco_hold,luteq_eq_tall,eco,5.3,0,5.4,,0,6425,boundary minimum 10%; 16 delay cells before the boundary output buffers; slack electrical and routing pass
 eco_hold,luteq_eq_wide,eco,19.5,0,10.4,,0,6431,layout routed again with the new budget; no hold miss so unchanged; slack electrical and routing pass
+signoff_eq_wide_pass,luteq_eq_wide,signoff,19.5,0,10.4,0,0,3529,"whole sign-off run in both modes at three corners; SIGNOFF PASS"
