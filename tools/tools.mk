@@ -8,6 +8,9 @@ SIGNOFF   ?= signoff
 
 THREADS ?= 4
 
+# the router's own repair commands, which the flow's hooks source
+export PNR_HOOKS ?= $(CURDIR)/tools/hooks
+
 # synthesis settings
 SYNTH_EFFORT     ?= high
 SYNTH_LEAK_PRICE ?= 0.5
