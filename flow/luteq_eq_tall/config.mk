@@ -25,3 +25,10 @@ export MAX_ROUTING_LAYER = M5
 # placement: at a higher target density the logic packed into the middle
 # of the outline and overflowed the global route there
 export PLACE_DENSITY_LB_ADDON = 0.10
+
+# a via 6 nm outside the outer column's pins left cut-spacing and end-of-line
+# violations between neighbouring pins: put the vias on the pins' ends
+export MACRO_VIA_AT_END = 1
+
+# sign-off reads a few ps less setup slack than the flow's extraction
+export ROUTED_SETUP_MARGIN = 5

@@ -64,7 +64,7 @@ detailed_placement
 
 # a memory clock pin loads 25 fF, so the tree is evened out again with
 # the memories on it
-repair_clock_tree -max_skew $::env(CTS_MAX_SKEW)
+source $::env(PNR_HOOKS)/clock_tree_repair.tcl
 detailed_placement
 
 # double width and spacing on the tree above its leaves, on the layers
