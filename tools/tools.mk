@@ -61,6 +61,43 @@ define equiv_level
 	exit $$status
 endef
 
+# equivalence of a level's routed netlist with its RTL, with scan held off
+# The RTL ties the scan outputs low, so they come off the reference and off a copy of the netlist.
+# At the top the chains are stitched anew through the partitions, so the boxes' scan inputs come off
+# both sides too; each partition's own check shows that its outputs ignore them while scan is off.
+# $(1) level, $(2) top module, $(3) sources, $(4) black boxes, $(5) netlist, $(6) libraries,
+# $(7) scan outputs, $(8) scan inputs of the boxes
+equiv_box_pins = $(if $(and $(1),$(2)),$(foreach box,$(1),--box $(box)) $(foreach pin,$(2),--box-pin $(pin)))
+
+define equiv_final_level
+	rm -rf build/equiv-final/$(1)
+	mkdir -p build/equiv-final/$(1)/in build/equiv-final/$(1)/ref
+	$(SYNTH) ref --top $(2) $(foreach liberty,$(6),--lib $(liberty)) \
+	  $(foreach box,$(4),--blackbox $(box)) $(foreach port,$(7),--remove-port $(port)) \
+	  --findings build/equiv-final/$(1)/ref/ref.findings \
+	  -o build/equiv-final/$(1)/ref/ref.v $(3) > build/equiv-final/$(1)/ref.log 2>&1
+	python3 scripts/remove_ports.py $(call equiv_box_pins,$(4),$(8)) \
+	  build/equiv-final/$(1)/ref/ref.v build/equiv-final/$(1)/in/ref.v
+	python3 scripts/remove_ports.py $(call equiv_box_pins,$(4),$(8)) \
+	  build/equiv-final/$(1)/ref/ref.v.boxes build/equiv-final/$(1)/in/ref.v.boxes
+	python3 scripts/remove_ports.py --top $(2) $(foreach port,$(7),--port $(port)) $(call equiv_box_pins,$(4),$(8)) \
+	  $(5) build/equiv-final/$(1)/in/final.v
+	cp -rl build/synth/$(1)/stages build/equiv-final/$(1)/in/stages
+	@golden_x=free; \
+	if grep -qwE '^(x|undriven|full_case|parallel_case)' build/equiv-final/$(1)/ref/ref.findings; then \
+	  golden_x=dont_care; echo "$(1): the reference holds x or open cases, so its x values are don't-care"; \
+	fi; \
+	sed -e 's|@TOP@|$(2)|g' -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@THREADS@|$(THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach liberty,$(6),'$(liberty)',)|" -e 's|,\]|]|' \
+	  tools/eqcheck_final.yaml > build/equiv-final/$(1)/job.yaml
+	@start=$$(date +%s); \
+	cd "$$(realpath build/equiv-final/$(1))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -n 5 run.log; \
+	echo "$(1): final netlist equivalence took $$(( $$(date +%s) - start )) s, \
+	  $$(grep -o '"peak_rss_mb":[0-9]*' report.json 2>/dev/null | cut -d: -f2) MB peak, exit $$status"; \
+	exit $$status
+endef
+
 # four-state simulation, which exits 1 on $error or a failed assertion
 # $(1) top module, $(2) sources, $(3) plusargs, $(4) log
 sim_run = $(SIM) sim $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1
