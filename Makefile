@@ -40,8 +40,8 @@ rtl_files   = $(shell tclsh scripts/design.tcl files $(call design_json,$(1)))
 blackboxes  = $(if $(filter luteq,$(1)),$(PARTITIONS))
 sdc_name    = $(if $(filter luteq_eq_%,$(1)),luteq_eq,$(1))
 
-.PHONY: all synth $(addprefix synth-,$(LEVELS)) equiv $(addprefix equiv-,$(LEVELS)) \
-  early $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS)) \
+.PHONY: all synth $(addprefix synth-,$(LEVELS)) equiv $(addprefix equiv-,$(LEVELS)) $(addprefix equiv-final-,$(LEVELS)) \
+  early $(addprefix early-,$(LEVELS)) signoff $(addprefix signoff-,$(LEVELS)) $(addprefix gates-,$(LEVELS)) \
   lint check-files bench sim
 
 .DEFAULT_GOAL := all
@@ -63,17 +63,43 @@ equiv: $(addprefix equiv-,$(LEVELS))
 $(addprefix equiv-,$(LEVELS)): equiv-%: build/synth/%/synth.v
 	$(call equiv_level,$*,$*,$(call rtl_files,$*),$(call blackboxes,$*))
 
+# equivalence of each level's routed netlist with its RTL, with every flavour that repair may use
+FINAL_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) $(MACRO_LIBERTY)
+
+$(addprefix equiv-final-,$(LEVELS)): equiv-final-%:
+	$(call equiv_final_level,$*,$*,$(call rtl_files,$*),$(call blackboxes,$*), \
+	  $(or $(FINAL_NETLIST_$*),$(call pnr_results,$*)/6_final.v),$(FINAL_LIBERTY),scan_out,$(if $(call blackboxes,$*),scan_in))
+
 # constraints on the synthesised netlist, before any layout
 early: $(addprefix early-,$(LEVELS))
 
 $(addprefix early-,$(LEVELS)): early-%: build/synth/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml --early build/synth/$*/synth.v
 
-# sign-off, partitions before the top
-signoff: $(addprefix signoff-,$(PARTITIONS)) signoff-luteq
+# landing gates on a level's routed result
+# the top's partitions stand in no row and move in 2 nm steps, and its grid is fed at the bumps
+GATES_DIR ?= build/gates
+gates_liberty = $(FINAL_LIBERTY) $(foreach block,$(call blackboxes,$(1)),build/pnr/$(block)/$(block)_slow.lib)
+
+$(addprefix gates-,$(LEVELS)): gates-%:
+	python3 scripts/route_gates.py $* --flow build/pnr/$* --out $(GATES_DIR)/$* --pnr '$(PNR_BATCH)' \
+	  --liberty '$(call gates_liberty,$*)' --flow-sdc $(call pnr_sdc,$*) \
+	  --mode-sdc constraints/$(call sdc_name,$*)_func.sdc --mode-sdc constraints/$(call sdc_name,$*)_shift.sdc \
+	  $(if $(call blackboxes,$*),--macro-grid manufacturing --supply-without-pins,--macro-grid rows)
+
+# every level built to GDS and signed off, partitions before the top, then the own checks and the hand-off
+signoff:
+	SIGNOFF='$(SIGNOFF)' THREADS=$(THREADS) bash scripts/signoff.sh
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+# hand-off views of every level, from the flow and the sign-off runs
+.PHONY: handoff
+handoff:
+	python3 scripts/handoff.py $(foreach level,$(PARTITIONS),--partition $(level)) $(PARTITIONS) luteq
 
 # wrappers and models alone
 lint:

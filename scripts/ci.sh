@@ -58,12 +58,23 @@ layout() {
   step "floorplan_$level" make "check-floorplan-$level"
   step "early_$level" bash -c "signoff run signoff/$level.toml --early build/pnr/$level/3_place.def --out $log_dir/early-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'"
   step "routing_$level" make "final-$level" PNR_CORES=$cores
+  step "gates_$level" make "gates-$level" GATES_DIR=$log_dir/gates
+  step "equivalence_final_$level" make "equiv-final-$level" THREADS=2
 }
 for level in $partitions; do
   layout "$level" 4 &
 done
 wait
 layout luteq 8
+
+# figures the routing gates read
+echo
+for level in $levels; do
+  if [ -f "$log_dir/gates_$level.log" ]; then
+    echo "gates of $level:"
+    grep -E '^(PASS|FAIL)  ' "$log_dir/gates_$level.log"
+  fi
+done
 
 echo
 for result in "$log_dir"/*.result; do
