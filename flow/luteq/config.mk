@@ -40,5 +40,17 @@ export MAX_ROUTING_LAYER = M7
 export CTS_MAX_SKEW = 80
 export CLOCK_NDR_LAYERS = M4:M7
 
+# own trunk up the west band and along the south-west seam to a ring round
+# UPD, with a tap at each partition's clock pin and each clock gate, and the
+# top's registers on one tree from the ring's root; delay buffers then bring
+# every group to the latest, a partition's registers reckoned by its view
+export CLOCK_TRUNK = 0
+export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+export CLOCK_TRUNK_STEP = 60
+# the flow constraints' late derate on cells and nets
+export CLOCK_TRUNK_LATE_DERATE = 1.05
+
 # placement: the target density follows the netlist, which is still growing
 export PLACE_DENSITY_LB_ADDON = 0.20

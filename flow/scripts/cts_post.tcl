@@ -67,6 +67,10 @@ detailed_placement
 source $::env(PNR_HOOKS)/clock_tree_repair.tcl
 detailed_placement
 
+if { [env_var_equals CLOCK_TRUNK 1] } {
+  clock_trunk_balance
+}
+
 # double width and spacing on the tree above its leaves, on the layers
 # that the tree is routed on
 create_ndr -name clock_double -width "$::env(CLOCK_NDR_LAYERS) *2" \

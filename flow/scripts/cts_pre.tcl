@@ -22,3 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "Memory clock pins taken off the clock: [llength $::memory_clock_pins]."
+
+if { [env_var_equals CLOCK_TRUNK 1] } {
+  source $::env(FLOW_SCRIPTS)/clock_trunk.tcl
+}
