@@ -51,9 +51,11 @@ set_output_delay {*}$outside -max [expr {0.5 * $period}] $boundary_outputs
 set_output_delay {*}$outside -min [expr {-0.1 * $period}] $boundary_outputs
 
 # updates to the update partition
+# The update partition's input registers had no room for hold buffers under a minimum of zero, and 10%
+# left no room on this side, so the equalizer guarantees 5% of the period from its mean clock arrival.
 set updates [get_ports {update_valid* update_pattern* update_error*}]
 set_output_delay {*}$outside -max $registered $updates
-set_output_delay {*}$outside -min 0 $updates
+set_output_delay {*}$outside -min [expr {-0.05 * $period}] $updates
 
 # refresh from the update partition
 set refresh [get_ports {refresh_valid refresh_address* refresh_data*}]

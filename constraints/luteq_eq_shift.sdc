@@ -38,3 +38,4 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # boundary decisions keep the minimum that their source guarantees in the functional mode
 set_input_delay {*}$outside -min 70.9 [get_ports {boundary_prev_in* boundary_next_in*}]
 set_output_delay {*}$outside -min -70.9 [get_ports {boundary_first_out* boundary_last_out*}]
+set_output_delay {*}$outside -min -35.45 [get_ports {update_valid* update_pattern* update_error*}]

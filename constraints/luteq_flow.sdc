@@ -53,3 +53,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set_max_delay [expr {0.5 * $period}] -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to clk, since the synchroniser resolves either edge a cycle later
 set_false_path -hold -from [get_ports rst_n]
+
+# chains between partitions
+# A lockup latch opens on the falling edge, and the partition's own budget for its scan inputs takes the
+# other half of the period, so these paths cannot meet setup at the functional period. They are false
+# while scan_en is low: each routed partition proves equal to its RTL, which has no scan, with scan_en
+# at 0 and its scan inputs free, so nothing inside reads them. Shift setup and all hold stay timed.
+set_false_path -setup -to [get_pins {u_eq0/scan_in* u_eq1/scan_in* u_eq2/scan_in* u_eq3/scan_in* u_upd/scan_in*}]

@@ -32,7 +32,8 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # updates from the equalizers
 set updates [get_ports {update_valid* update_pattern* update_error*}]
 set_input_delay {*}$outside -max $registered $updates
-set_input_delay {*}$outside -min 0 $updates
+# the equalizers guarantee 5% of the period from their mean clock arrival
+set_input_delay {*}$outside -min [expr {0.05 * $period}] $updates
 
 # refresh to the equalizers
 set refresh [get_ports {refresh_valid* refresh_address* refresh_data*}]

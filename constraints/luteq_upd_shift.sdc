@@ -34,3 +34,6 @@ set_input_delay {*}$outside -min 0 $inputs
 
 set_output_delay {*}$outside -max $half [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# updates keep the minimum that their source guarantees in the functional mode
+set_input_delay {*}$outside -min 35.45 [get_ports {update_valid* update_pattern* update_error*}]

@@ -74,6 +74,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export ROUTING_LAYER_RESERVE = 0.15
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_post.tcl
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# sign-off read up to 1.6 ps less setup slack than the flow's extraction on
+# port paths, so the routed repair aims above zero
+export ROUTED_SETUP_MARGIN = 5
 export ROUTED_RCX_RULES = $(RCX_RULES)
 # decap cells laid on the routed layout touched its M1 pin access, so the
 # fill after routing takes filler cells alone; the platform appends its

@@ -37,6 +37,17 @@ name = "boundary_*_out"
 modes = ["shift"]
 output_ns = [-0.0709, 5.0]
 
+# updates to the update partition, whose receiver counts on the 35 ps minimum
+[[timing.port]]
+name = "update_*"
+modes = ["func"]
+output_pct = [-5, 65]
+
+[[timing.port]]
+name = "update_*"
+modes = ["shift"]
+output_ns = [-0.03545, 5.0]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

@@ -16,6 +16,17 @@ sdc = ["constraints/luteq_upd_shift.sdc"]
 
 # port budgets: a registered port leaves each side 35% of the period, and scan
 # shift half the period
+# updates from the equalizers, whose sources guarantee 5% of the period
+[[timing.port]]
+name = "update_*"
+modes = ["func"]
+input_pct = [5, 65]
+
+[[timing.port]]
+name = "update_*"
+modes = ["shift"]
+input_ns = [0.03545, 5.0]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

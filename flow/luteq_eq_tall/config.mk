@@ -29,6 +29,3 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 # a via 6 nm outside the outer column's pins left cut-spacing and end-of-line
 # violations between neighbouring pins: put the vias on the pins' ends
 export MACRO_VIA_AT_END = 1
-
-# sign-off reads a few ps less setup slack than the flow's extraction
-export ROUTED_SETUP_MARGIN = 5

@@ -22,7 +22,3 @@ export CLOCK_NDR_LAYERS = M4:M6
 # placement: at a higher target density the logic packed into the middle
 # of the outline and overflowed the global route there
 export PLACE_DENSITY_LB_ADDON = 0.10
-
-# sign-off read 1.2 ps less setup slack than the flow's extraction on the
-# update inputs, so the routed repair aims above zero
-export ROUTED_SETUP_MARGIN = 5

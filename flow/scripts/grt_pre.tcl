@@ -2,3 +2,21 @@
 # macros and blockages already take; 15% serves the detailed router here
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   $::env(ROUTING_LAYER_RESERVE)
+
+# the repair after global routing took out the buffer of an input port, and
+# sign-off wants one between every port and the logic, so port buffers stay
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+utl::report "Port buffers held: $port_buffers."
