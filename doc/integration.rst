@@ -45,7 +45,7 @@ Configuration stream
 
 The management controller sends packets on ``config_in_*`` and takes responses on ``config_out_*``, two 32-bit valid and ready streams. A word moves at the end of every cycle in which valid and ready are both high. A packet is a header word, with bit 31 set and the opcode in bits 30:27, followed by its data words. The lane takes one packet at a time, and every packet gets exactly one response, which starts with a status header (OK, BUSY or BAD). Formats are given in Interface and behaviour, section Configuration packets.
 
-``config_in_ready`` is low from the cycle after a packet's last word until its response has been taken. The controller may hold ``config_out_ready`` low. The lane then holds its response and accepts no packet, while samples and decisions go on.
+Both streams are registered at the lane's ports, each through a buffer of two words, so ``config_in_ready`` comes from a register and ``config_out_ready`` reaches only register enables. The lane may accept up to two words beyond a packet while it executes the packet, and ``config_in_ready`` falls once both wait. The controller may hold ``config_out_ready`` low. The lane then holds its response and takes no further packet, while samples and decisions go on.
 
 A tap change is made in three steps:
 

@@ -251,12 +251,26 @@ Status Cause
 2 BAD  opcode 0 or 9 to 15, tap index TAPS or above, counter select 2 or 3, nothing done
 ====== =================================================================================
 
-The engine takes one packet at a time. ``config_in_ready`` is high while the engine waits for a header or for the data words of a packet, and low from the cycle after a packet's last word until its response has been taken. The engine acts in this order:
+Both streams are registered at the ports. An accepted word enters an input buffer of two words, and response words leave from an output buffer of two words. While both sides are ready, each buffer passes one word a cycle.
 
-- Waiting for a header, a data word is accepted, discarded and counted.
+==================== =======================================================================================
+Port                 Cycle-level rule
+==================== =======================================================================================
+``config_in_ready``  high in every cycle from cycle 128 in which the input buffer holds fewer than two words
+``config_out_valid`` high in every cycle in which the output buffer holds a word
+``config_out_data``  the oldest word of the output buffer
+==================== =======================================================================================
+
+A word accepted at the end of cycle c is in the input buffer from cycle c+1. A response word taken at the end of cycle c has left the output buffer in cycle c+1. The engine takes one packet at a time and acts in this order:
+
+- At the end of every cycle in which the engine waits for the data words of a packet, or waits for a header while the output buffer is empty, it takes the oldest word of the input buffer, if there is one. A word accepted while the engine waits with an empty input buffer is therefore taken one cycle later.
+- Waiting for a header, a data word is taken, discarded and counted.
 - Waiting for data words, a header abandons the partial packet (its words are counted as discarded) and starts a new packet.
-- Once the last word of a packet is accepted at the end of cycle a, the engine executes it from cycle a+1, issuing its register-bus requests one after the other, the first registered at the end of cycle a+1 and each next one at the end of the cycle after the previous response was registered.
-- When the last response has been registered at the end of cycle r (or at the end of cycle a+1 for a packet with no request), the response words are offered on ``config_out_*`` from cycle r+1, one after the other. After the last word is taken, the engine waits for a header again.
+- Once the engine takes the last word of a packet at the end of cycle a, it executes the packet from cycle a+1, issuing its register-bus requests one after the other, the first registered at the end of cycle a+1 and each next one at the end of the cycle after the previous response was registered.
+- When the last response has been registered at the end of cycle r (or at the end of cycle a+1 for a packet with no request), the engine hands the status word to the output buffer at the end of cycle r, so that it is offered from cycle r+1. Each further response word is handed over at the end of the next cycle in which the output buffer holds fewer than two words.
+- After handing over the last word, the engine waits for a header again. Because it takes a header only from an empty output buffer, the next header is taken at the earliest at the end of the cycle after the last response word was taken.
+
+While a packet executes and while its response waits, the input buffer still accepts words until it holds two. With the engine waiting and both buffers empty, a single-word packet accepted at the end of cycle p therefore has a = p+1, and its status word is offered from cycle p+3 if the packet makes no request.
 
 ============== ===============================================================
 Packet         Register-bus requests, in order
@@ -277,26 +291,27 @@ The discarded-word counter is 24 bits wide and saturates.
 Tap apply
 ---------
 
-Taps are written into the shadow registers of all four equalizers and take effect together on an apply, so that every symbol of a frame uses one tap set. An apply packet is answered at once and leaves the apply pending from the end of cycle a+1. The next window set issued into W1 carries ``tap_apply`` to all four equalizers, and the pending state clears at that edge. Until that window set has left stage W2, a write-tap packet is answered BUSY and writes nothing, so no tap of a later set can reach the shadow registers before the copy. The pending state is tested in cycle a+1 of the write-tap packet. All other packets proceed while an apply is pending, including during a long idle of the samples.
+Taps are written into the shadow registers of all four equalizers and take effect together on an apply, so that every symbol of a frame uses one tap set. An apply packet is answered at once. If the engine takes its header at the end of cycle a (section Configuration packets), the apply is pending from the end of cycle a+1. The next window set issued into W1 carries ``tap_apply`` to all four equalizers, and the pending state clears at that edge. Until that window set has left stage W2, a write-tap packet is answered BUSY and writes nothing, so no tap of a later set can reach the shadow registers before the copy. The pending state is tested in cycle a+1 of a write-tap packet whose header the engine takes at the end of cycle a. All other packets proceed while an apply is pending, including during a long idle of the samples.
 
 Requests that meet
 ------------------
 
-==================================================================== ===================================================================================
+==================================================================== ============================================================================================================================
 Case                                                                 Outcome
-==================================================================== ===================================================================================
+==================================================================== ============================================================================================================================
 40 updates for one bank in one cycle                                 one is accepted by round robin, 39 are dropped and counted
 refresh read, configuration access and update on one bank, one cycle refresh reads, the access waits one cycle, the updates are dropped
 preload and update to one word in flight                             applied in the order of their decision cycles, each on the other's result
 readback of a word with writes in flight                             returns the entry after every write decided before the readback
 lookup read and refresh write of one copy word at one edge           the lookup gets the old word
 tap change against frames in flight                                  frames issued before the apply window keep the old taps, the rest use the new
-configuration packets during the sweep                               not accepted, ``config_in_ready`` is low
-reset in the middle of a packet                                      the packet is abandoned, after the sweep data words are discarded up to a header
+configuration packets during the sweep                               not accepted, ``config_in_ready`` is low until cycle 128
+words offered while a packet executes                                up to two are accepted and wait in the input buffer
+reset in the middle of a packet                                      the packet and the buffered words are abandoned, after the sweep data words are discarded up to a header
 reset in the middle of a frame sequence                              frames in flight are lost, history restarts from zero
-reset in the middle of a response                                    the response is abandoned, ``config_out_valid`` falls in the first reset cycle
-``config_out_ready`` held low                                        the engine holds its response and accepts nothing more, samples and decisions go on
-==================================================================== ===================================================================================
+reset in the middle of a response                                    the response is abandoned with the buffered words, ``config_out_valid`` falls in the first reset cycle
+``config_out_ready`` held low                                        the response waits, no header is taken, ``config_in_ready`` falls once the input buffer is full, samples and decisions go on
+==================================================================== ============================================================================================================================
 
 Equalizer partition ports
 -------------------------

@@ -611,19 +611,27 @@ module luteq_model
   logic [1:0] reply_total;
   logic [31:0] reply_word;
 
+  // port buffers, oldest word first
+  logic [31:0] input_words [2];
+  logic [1:0] input_count;
+  logic [31:0] output_words [2];
+  logic [1:0] output_count;
+
   assign opcode = packet_header[30:27];
   assign response_valid = eq_response_valid || update_response_valid;
   assign response_data = eq_response_valid ? eq_response_data : update_response_data;
   assign apply_request = running && engine_state == ENGINE_START && opcode == OPCODE_APPLY;
 
+  function automatic logic [1:0] reply_total_of(logic [3:0] code);
+    case (code)
+      OPCODE_READ_TAP, OPCODE_READ_STEP, OPCODE_READ_COUNTER: return 2'd2;
+      OPCODE_READBACK: return 2'd3;
+      default: return 2'd1;
+    endcase
+  endfunction
+
   always_comb begin
-    reply_total = 2'd1;
-    if (packet_status == STATUS_OK)
-      case (opcode)
-        OPCODE_READ_TAP, OPCODE_READ_STEP, OPCODE_READ_COUNTER: reply_total = 2'd2;
-        OPCODE_READBACK: reply_total = 2'd3;
-        default: reply_total = 2'd1;
-      endcase
+    reply_total = packet_status == STATUS_OK ? reply_total_of(opcode) : 2'd1;
     case (reply_index)
       2'd0: reply_word = {1'b1, opcode, packet_status, 24'h0};
       2'd1: reply_word = {8'h0, opcode == OPCODE_READBACK ? response_value[1] : response_value[0]};
@@ -647,24 +655,44 @@ module luteq_model
       discarded <= '0;
       request_valid <= 1'b0;
       request <= '0;
-    end else begin
+      input_words[0] <= '0;
+      input_words[1] <= '0;
+      input_count <= '0;
+      output_words[0] <= '0;
+      output_words[1] <= '0;
+      output_count <= '0;
+    end else begin : engine
+      logic [31:0] word;
+      logic take;
+      logic [31:0] handed;
+      logic hand;
+      logic [31:0] in_queue [3];
+      int in_size;
+      logic [31:0] out_queue [3];
+      int out_size;
+
+      word = input_words[0];
+      take = input_count != 0
+          && ((engine_state == ENGINE_HEADER && output_count == 0) || engine_state == ENGINE_DATA);
+      handed = reply_word;
+      hand = 1'b0;
       request_valid <= 1'b0;
       case (engine_state)
         ENGINE_HEADER, ENGINE_DATA:
-          if (config_in_valid) begin
-            if (config_in_data[31]) begin
+          if (take) begin
+            if (word[31]) begin
               if (engine_state == ENGINE_DATA)
                 discarded <= add_saturated(discarded, 1 + int'(packet_words));
-              packet_header <= config_in_data;
+              packet_header <= word;
               packet_words <= 1'b0;
-              engine_state <= config_in_data[30:27] == OPCODE_PRELOAD ? ENGINE_DATA : ENGINE_START;
+              engine_state <= word[30:27] == OPCODE_PRELOAD ? ENGINE_DATA : ENGINE_START;
             end else if (engine_state == ENGINE_HEADER) begin
               discarded <= add_saturated(discarded, 1);
             end else if (!packet_words) begin
-              packet_first <= config_in_data[23:0];
+              packet_first <= word[23:0];
               packet_words <= 1'b1;
             end else begin
-              packet_second <= config_in_data[23:0];
+              packet_second <= word[23:0];
               engine_state <= ENGINE_START;
             end
           end
@@ -672,16 +700,22 @@ module luteq_model
         ENGINE_START: begin : start
           logic bad;
           logic busy;
+          logic [2:0] status;
           bad = opcode == 4'd0 || opcode > OPCODE_READ_COUNTER
              || ((opcode == OPCODE_WRITE_TAP || opcode == OPCODE_READ_TAP) && packet_header[26:23] >= 4'(TAPS))
              || (opcode == OPCODE_READ_COUNTER && packet_header[1:0] >= 2'd2);
           busy = !bad && opcode == OPCODE_WRITE_TAP && taps_busy;
-          packet_status <= bad ? STATUS_BAD : busy ? STATUS_BUSY : STATUS_OK;
+          status = bad ? STATUS_BAD : busy ? STATUS_BUSY : STATUS_OK;
+          packet_status <= status;
           response_value[0] <= discarded;
           reply_index <= '0;
           request_index <= '0;
           if (bad || busy || request_total(packet_header) == 0) begin
-            engine_state <= ENGINE_REPLY;
+            // the status word goes to the empty output buffer at once
+            hand = 1'b1;
+            handed = {1'b1, opcode, status, 24'h0};
+            reply_index <= 2'd1;
+            engine_state <= (status == STATUS_OK && reply_total_of(opcode) > 2'd1) ? ENGINE_REPLY : ENGINE_HEADER;
           end else begin
             request_valid <= 1'b1;
             request <= request_for(packet_header, packet_first, packet_second, 0);
@@ -702,12 +736,17 @@ module luteq_model
               request_index <= request_index + 2'd1;
               engine_state <= ENGINE_ISSUE;
             end else begin
-              engine_state <= ENGINE_REPLY;
+              // the status word leaves in the cycle that the last response arrives
+              hand = 1'b1;
+              handed = {1'b1, opcode, packet_status, 24'h0};
+              reply_index <= 2'd1;
+              engine_state <= reply_total > 2'd1 ? ENGINE_REPLY : ENGINE_HEADER;
             end
           end
 
         ENGINE_REPLY:
-          if (config_out_ready) begin
+          if (output_count < 2'd2) begin
+            hand = 1'b1;
             reply_index <= reply_index + 2'd1;
             if (reply_index + 2'd1 == reply_total)
               engine_state <= ENGINE_HEADER;
@@ -715,6 +754,38 @@ module luteq_model
 
         default: engine_state <= ENGINE_HEADER;
       endcase
+
+      // input buffer: the oldest word leaves when taken, a port word joins at the back
+      in_size = 0;
+      for (int k = 0; k < 2; k++)
+        if (k < int'(input_count) && !(k == 0 && take)) begin
+          in_queue[in_size] = input_words[k];
+          in_size++;
+        end
+      if (config_in_valid && config_in_ready) begin
+        in_queue[in_size] = config_in_data;
+        in_size++;
+      end
+      for (int k = 0; k < 2; k++)
+        if (k < in_size)
+          input_words[k] <= in_queue[k];
+      input_count <= 2'(in_size);
+
+      // output buffer: the port takes the oldest word, the engine's word joins at the back
+      out_size = 0;
+      for (int k = 0; k < 2; k++)
+        if (k < int'(output_count) && !(k == 0 && config_out_ready)) begin
+          out_queue[out_size] = output_words[k];
+          out_size++;
+        end
+      if (hand) begin
+        out_queue[out_size] = handed;
+        out_size++;
+      end
+      for (int k = 0; k < 2; k++)
+        if (k < out_size)
+          output_words[k] <= out_queue[k];
+      output_count <= 2'(out_size);
     end
   end
 
@@ -738,8 +809,8 @@ module luteq_model
   // port qualifiers
   assign decision_data = collect_data[1];
   assign decision_valid = running && collect_valid[1];
-  assign config_in_ready = running && (engine_state == ENGINE_HEADER || engine_state == ENGINE_DATA);
-  assign config_out_valid = running && engine_state == ENGINE_REPLY;
-  assign config_out_data = engine_state == ENGINE_REPLY ? reply_word : 32'h0;
+  assign config_in_ready = running && input_count < 2'd2;
+  assign config_out_valid = running && output_count != 2'd0;
+  assign config_out_data = output_count != 2'd0 ? output_words[0] : 32'h0;
 
 endmodule

@@ -94,13 +94,28 @@ module luteq_config_engine
 
   // response
   logic [1:0]               response_words;
+  logic [1:0]               status_current;
   logic [1:0]               words_total;
   logic [1:0]               word_position;
   logic                     last_word;
-  logic                     word_sent;
+  logic                     word_offered;
+  logic                     word_handed;
   logic [REG_DATA_BITS-1:0] first_value;
   logic [REG_DATA_BITS-1:0] word_value;
+  logic [30:0]              response_word;
+
+  // input buffer, oldest word first
+  logic                     in_accept;
+  logic                     in_first_valid;
+  logic [31:0]              in_first;
+  logic                     in_second_valid;
+  logic                     in_second_next;
+  logic [31:0]              in_second;
+
+  // output buffer, oldest word in the port register
   logic [30:0]              out_word;
+  logic                     out_second_valid;
+  logic [30:0]              out_second;
 
   logic                     word_taken;
   logic                     header_in;
@@ -110,10 +125,10 @@ module luteq_config_engine
     reset_n <= partition_reset_n;
   end
 
-  assign word_taken = config_in_valid & config_in_ready;
-  assign header_in = config_in_data[31];
-  assign preload_in = config_in_data[30:27] == OP_PRELOAD;
-  assign word_sent = config_out_valid & config_out_ready;
+  // the engine takes no header while the output buffer still holds a response
+  assign word_taken = in_first_valid & ~state[1] & ~config_out_valid;
+  assign header_in = in_first[31];
+  assign preload_in = in_first[30:27] == OP_PRELOAD;
 
   // packet sequence
   always_comb begin
@@ -133,11 +148,11 @@ module luteq_config_engine
       end
       EXECUTE: begin
         if (finishing) begin
-          state_next = RESPOND;
+          state_next = last_word ? WAIT_HEADER : RESPOND;
         end
       end
       default: begin
-        if (word_sent && last_word) begin
+        if (word_handed && last_word) begin
           state_next = WAIT_HEADER;
         end
       end
@@ -152,6 +167,52 @@ module luteq_config_engine
     end
   end
 
+  // input buffer
+  // a port word goes into a register through one select at most, and the
+  // second entry loads whenever it is empty, so config_in_valid reaches only
+  // the valid flops and config_in_ready
+  assign in_accept = config_in_valid & config_in_ready;
+  assign in_second_next = (in_second_valid | (in_accept & in_first_valid)) & ~word_taken;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_first_valid <= 1'b0;
+      in_second_valid <= 1'b0;
+    end else begin
+      in_first_valid <= in_second_valid | in_accept | (in_first_valid & ~word_taken);
+      in_second_valid <= in_second_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!in_first_valid || word_taken) begin
+      in_first <= in_second_valid ? in_second : config_in_data;
+    end
+    if (!in_second_valid) begin
+      in_second <= config_in_data;
+    end
+  end
+
+  // output buffer
+  // config_out_ready reaches only the port register's enable and the valid flops
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_word <= '0;
+      out_second_valid <= 1'b0;
+    end else begin
+      if (!config_out_valid || config_out_ready) begin
+        out_word <= out_second_valid ? out_second : response_word;
+      end
+      out_second_valid <= config_out_valid & ~config_out_ready & (out_second_valid | word_handed);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_second_valid) begin
+      out_second <= response_word;
+    end
+  end
+
   // port flops
   // the incoming reset is the local one a cycle early, so both handshakes fall
   // in the first cycle of reset with no gate behind the flop
@@ -160,8 +221,8 @@ module luteq_config_engine
       config_in_ready <= 1'b0;
       config_out_valid <= 1'b0;
     end else begin
-      config_in_ready <= partition_reset_n & operational_next & ~state_next[1];
-      config_out_valid <= partition_reset_n & (state_next == RESPOND);
+      config_in_ready <= partition_reset_n & operational_next & ~in_second_next;
+      config_out_valid <= partition_reset_n & (out_second_valid | word_handed | (config_out_valid & ~config_out_ready));
     end
   end
 
@@ -197,23 +258,23 @@ module luteq_config_engine
       tap_active <= 1'b0;
       field <= '0;
     end else if (word_taken && header_in) begin
-      opcode <= config_in_data[30:27];
-      tap_index <= config_in_data[26:23];
-      eq_select <= config_in_data[22:21];
-      tap_active <= config_in_data[20];
-      field <= config_in_data[9:0];
+      opcode <= in_first[30:27];
+      tap_index <= in_first[26:23];
+      eq_select <= in_first[22:21];
+      tap_active <= in_first[20];
+      field <= in_first[9:0];
     end
   end
 
   // data words of a preload
-  // each register follows the port while its word is awaited, so the accepted
-  // word is the last one loaded and the port's valid stays off the enable. a
-  // readback keeps its mean here in the same way, from the registered response
+  // each register follows the oldest buffered word while its word is awaited,
+  // so the word taken is the last one loaded. a readback keeps its mean here in
+  // the same way, from the registered response
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       mean <= '0;
     end else if (state == WAIT_DATA && !data_received) begin
-      mean <= config_in_data[MEAN_BITS-1:0];
+      mean <= in_first[MEAN_BITS-1:0];
     end else if (state == EXECUTE && opcode == OP_READBACK && step == 2'd2) begin
       mean <= upd_response_data;
     end
@@ -223,7 +284,7 @@ module luteq_config_engine
     if (!reset_n) begin
       hits <= '0;
     end else if (state == WAIT_DATA && data_received) begin
-      hits <= config_in_data[HITS_BITS-1:0];
+      hits <= in_first[HITS_BITS-1:0];
     end
   end
 
@@ -395,21 +456,23 @@ module luteq_config_engine
     endcase
   end
 
-  assign words_total = (status == STATUS_OK) ? response_words : 2'd0;
+  // the status word is handed over in the cycle that the last response is registered,
+  // which for a packet with no request is also the cycle that decides the status
+  assign status_current = starting ? status_now : status;
+  assign words_total = (status_current == STATUS_OK) ? response_words : 2'd0;
   assign last_word = word_position == words_total;
-  assign word_value = (word_position == 2'd0) ? first_value : upd_response_data;
+  assign word_value = (word_position == 2'd1) ? first_value : upd_response_data;
+  assign response_word = (word_position == 2'd0) ? {1'b1, opcode, status_current, 24'd0} : {7'd0, word_value};
 
-  // the status header is loaded in the first cycle of execution and offered once the last response is in
+  // the output buffer is empty when a packet finishes, because no header is taken before it empties
+  assign word_offered = finishing | (state == RESPOND);
+  assign word_handed = word_offered & ~out_second_valid;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_word <= '0;
       word_position <= '0;
-    end else if (starting) begin
-      out_word <= {1'b1, opcode, status_now, 24'd0};
-      word_position <= '0;
-    end else if (word_sent && !last_word) begin
-      out_word <= {7'd0, word_value};
-      word_position <= word_position + 2'd1;
+    end else if (word_handed) begin
+      word_position <= last_word ? 2'd0 : word_position + 2'd1;
     end
   end
 

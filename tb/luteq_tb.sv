@@ -449,6 +449,7 @@ module luteq_tb;
   } response_t;
 
   engine_e engine = ENGINE_HEADER;
+  logic [31:0] buffered_words [$];
   logic [31:0] packet_words [3];
   int packet_length = 0;
   int discarded = 0;
@@ -606,6 +607,7 @@ module luteq_tb;
   function automatic void clear_lane();
     if (response_active || engine == ENGINE_DATA) packets_abandoned++;
     engine = ENGINE_HEADER;
+    buffered_words.delete();
     packet_length = 0;
     discarded = 0;
     response_active = 1'b0;
@@ -1033,11 +1035,14 @@ module luteq_tb;
       fail("more decisions than frames");
   endfunction
 
+  // two-word input buffer: a word accepted in this cycle can be taken from the next one,
+  // and the engine takes a header only once the previous response has gone
   function automatic void check_config_in();
     bit ready;
-    ready = engine != ENGINE_BUSY;
+    ready = buffered_words.size() < 2;
     if (dut_config_in_ready !== ready) fail($sformatf("config_in_ready %b, bench expects %b", dut_config_in_ready, ready));
-    if (in_transfer) accept_word(config_in_data);
+    if (buffered_words.size() > 0 && engine != ENGINE_BUSY) accept_word(buffered_words.pop_front());
+    if (in_transfer) buffered_words.push_back(config_in_data);
   endfunction
 
   function automatic void check_config_out();
@@ -1304,7 +1309,8 @@ module luteq_tb;
   task automatic wait_quiet(int limit = 4000);
     int waited;
     waited = 0;
-    while (offer_queue.size() > 0 || engine != ENGINE_HEADER || response_active || !lane_normal()) begin
+    while (offer_queue.size() > 0 || buffered_words.size() > 0 || engine != ENGINE_HEADER || response_active
+           || !lane_normal()) begin
       step();
       waited++;
       if (waited > limit) begin
@@ -1645,7 +1651,7 @@ module luteq_tb;
     real phases [5] = '{0.1, 0.3, 0.55, 0.8, 0.95};
     int delays [5] = '{3, 16, 60, 9, 200};
     int lengths [9] = '{1, 1, 1, 1, 1, 3, 1, 1, 1};
-    int response_cycles [9] = '{5, 5, 2, 5, 5, 17, 17, 2, 2};
+    int response_cycles [9] = '{6, 6, 3, 6, 6, 18, 18, 3, 3};
     offer_t held [$];
     int span;
     int reset_lead;
