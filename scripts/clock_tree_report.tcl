@@ -5,11 +5,6 @@ set corner $::env(CORNER)
 set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)}]
 set report [open $::env(REPORT) w]
 
-proc say {text} {
-  puts $text
-  puts $::report $text
-}
-
 # each latency is taken midway between early and late arrival, as the port
 # budgets take it, so the derates count on neither side
 proc latency {pin edge} {
@@ -159,6 +154,10 @@ say [format "%-8s %-14s %6s %5s %5s %7s %23s %23s %6s" instance level sinks bufs
   "tree min/mean/max" "insertion min/mean/max" skew]
 
 set failures {}
+set figures {}
+set widest {}
+set trunks {}
+set trees {}
 set flat [expr {[dict size $partitions] > 0}]
 set all {}
 set untreed 0
@@ -175,6 +174,12 @@ foreach level [concat top [dict keys $partitions]] {
   lappend all {*}$values
   lassign [stats $values] low mean high
   set skew [expr {$high - $low}]
+  if {$level ne "top" || !$flat} {
+    dict set widest [format %.1f $skew] [expr {$flat ? $level : $cell}]
+  }
+  if {!$flat} {
+    lappend figures [format "insertion %.1f" $high]
+  }
   # without a tree the figures only show that it is missing, and no limit is judged
   set built [expr {[count $buffers $level] > 0}]
   if {!$built} {
@@ -196,7 +201,9 @@ foreach level [concat top [dict keys $partitions]] {
       lappend failures "$label: no clock path enters through $level/$clock_port"
     } else {
       set trunk [tcl::mathfunc::max {*}[dict get $entries $level]]
+      lappend trunks $trunk
       set tree [lmap value [list $low $mean $high] { expr {$value - $trunk} }]
+      lappend trees [lindex $tree 2]
       if {$trunk > [dict get $limits trunk]} {
         lappend failures [format "%s: trunk %.1f ps over %g" $label $trunk [dict get $limits trunk]]
       }
@@ -224,6 +231,7 @@ if {$flat && [llength $all]} {
   lassign [stats $all] low mean high
   set skew [expr {$high - $low}]
   say [format "hierarchy: %d sinks, insertion %.1f/%.1f/%.1f ps, skew %.1f ps" [llength $all] $low $mean $high $skew]
+  lappend figures [format "insertion %.1f" $high] [format "hierarchy skew %.1f" $skew]
   if {!$untreed && $skew > [dict get $limits hierarchy_skew]} {
     lappend failures [format "skew across the hierarchy %.1f ps over %g" $skew [dict get $limits hierarchy_skew]]
   }
@@ -235,7 +243,14 @@ if {[llength $unclocked]} {
 foreach failure $failures {
   say "miss  $failure"
 }
+if {[dict size $widest]} {
+  set skew [lindex [lsort -real -decreasing [dict keys $widest]] 0]
+  lappend figures "partition skew $skew ([dict get $widest $skew])"
+}
+if {[llength $trunks]} {
+  lappend figures [format "trunk %.1f" [tcl::mathfunc::max {*}$trunks]] [format "tree %.1f" [tcl::mathfunc::max {*}$trees]]
+}
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-say "$verdict[expr {$estimate ? " (estimate)" : ""}]  clock tree of [lindex $levels 0] at $corner"
+say "$verdict[expr {$estimate ? " (estimate)" : ""}]  clock tree of [lindex $levels 0] at $corner: [join $figures {, }]"
 close $report
 exit [expr {[llength $failures] ? 1 : 0}]

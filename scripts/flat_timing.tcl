@@ -6,158 +6,9 @@ set mode $::env(MODE)
 set views $::env(VIEWS)
 set estimate [expr {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE)}]
 set ideal [expr {[info exists ::env(IDEAL)] && $::env(IDEAL)}]
+set port_range [expr {[info exists ::env(PORT_RANGE)] ? $::env(PORT_RANGE) : 80}]
 set report [open $::env(REPORT) w]
 set failures {}
-
-# quadrants and the master banks they update
-set quadrants {u_eq0 u_eq1 u_eq2 u_eq3}
-set update_ports update_*
-set updater u_upd
-set bank_master fakeregfile_64x64
-
-proc say {text} {
-  puts $text
-  puts $::report $text
-}
-
-proc worst {paths} {
-  set found ""
-  foreach path $paths {
-    if {$found eq "" || [get_property $path slack] < [get_property $found slack]} {
-      set found $path
-    }
-  }
-  return $found
-}
-
-proc slack_text {path} {
-  if {$path eq ""} {
-    return "no path"
-  }
-  format "%8.1f  %s -> %s" [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
-}
-
-# die size, placed components and pins of a DEF, in um from the die's corner
-proc def_read {path} {
-  if {![file readable $path]} {
-    error "no layout $path"
-  }
-  set file [open $path]
-  set text [read $file]
-  close $file
-  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units]
-      || ![regexp {DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> x0 y0 x1 y1]} {
-    error "$path has no units or no rectangular die area"
-  }
-  set layout [dict create size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]]
-  foreach section {COMPONENTS PINS} {
-    set begin [string first "\n$section " $text]
-    set end [string first "\nEND $section" $text $begin]
-    if {$begin < 0 || $end < 0} {
-      continue
-    }
-    foreach statement [split [string range $text [string first ";" $text $begin]+1 $end] ";"] {
-      if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master]
-          || ![regexp {(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)} $statement -> x y orient]} {
-        continue
-      }
-      set name [string map {\\ ""} $name]
-      set x [expr {double($x - $x0) / $units}]
-      set y [expr {double($y - $y0) / $units}]
-      if {$section eq "COMPONENTS"} {
-        dict set layout components $name [list $master $x $y $orient]
-      } elseif {[regexp {DIRECTION\s+(\w+)} $statement -> direction]} {
-        dict set layout pins $name [list $direction $x $y]
-      }
-    }
-  }
-  return $layout
-}
-
-proc placement {layout instance} {
-  if {![dict exists $layout components $instance]} {
-    error "the top's layout does not place $instance"
-  }
-  lrange [dict get $layout components $instance] 1 3
-}
-
-# a point of a child of the given size placed in its parent; the kit's rows
-# allow no turn by 90 degrees
-proc to_parent {point size place} {
-  lassign $point px py
-  lassign $size width height
-  lassign $place x y orient
-  switch $orient {
-    N  { list [expr {$x + $px}] [expr {$y + $py}] }
-    S  { list [expr {$x + $width - $px}] [expr {$y + $height - $py}] }
-    FN { list [expr {$x + $width - $px}] [expr {$y + $py}] }
-    FS { list [expr {$x + $px}] [expr {$y + $height - $py}] }
-    default { error "orientation $orient is not handled" }
-  }
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-# the data pins among a stage's endpoints; scan pins are left out, since the
-# chains are stitched by location and would join unrelated stages
-proc data_ends {pins} {
-  set found {}
-  foreach pin $pins {
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "input" || [get_property $pin is_clock]
-        || [get_property $pin lib_pin_name] in {SI SE}} {
-      continue
-    }
-    lappend found $pin
-  }
-  return $found
-}
-
-# register stages from the update ports to the bank, as the pins that each
-# stage ends on, keeping only registers that lead on to the bank
-proc update_route {start bank_pins} {
-  set bank [dict create]
-  foreach pin $bank_pins {
-    dict set bank [get_full_name $pin] 1
-  }
-  set from $start
-  set stages {}
-  set hits {}
-  for {set hop 1} {$hop <= 6 && ![llength $hits]} {incr hop} {
-    set ends [data_ends [get_fanout -from $from -endpoints_only -flat -trace_arcs enabled]]
-    if {![llength $ends]} {
-      return {}
-    }
-    lappend stages $ends
-    foreach pin $ends {
-      if {[dict exists $bank [get_full_name $pin]]} {
-        lappend hits $pin
-      }
-    }
-    set from [get_pins -of_objects [get_cells -of_objects $ends] -filter "direction == output"]
-  }
-  if {![llength $hits]} {
-    return {}
-  }
-  set route [list $hits]
-  set targets $hits
-  for {set stage [expr {[llength $stages] - 2}]} {$stage >= 0} {incr stage -1} {
-    set sources [dict create]
-    foreach cell [get_fanin -to $targets -startpoints_only -flat -only_cells] {
-      dict set sources [get_full_name $cell] 1
-    }
-    set targets {}
-    foreach pin [lindex $stages $stage] {
-      if {[dict exists $sources [file dirname [get_full_name $pin]]]} {
-        lappend targets $pin
-      }
-    }
-    set route [linsert $route 0 $targets]
-  }
-  return $route
-}
 
 # the kit's libraries give timing groups on output ports, which are ignored
 suppress_msg 1212
@@ -181,161 +32,172 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 set source [expr {$estimate ? "ESTIMATE from $views" : "views from $views"}]
 set clocks [expr {$ideal ? "ideal clocks" : "propagated clocks, pessimism of common clock paths removed"}]
 say "flat timing of [lindex $levels 0], mode $mode, corner $corner, $source, $clocks"
-with_output_to_variable annotation { report_parasitic_annotation }
-foreach line [split [string trim $annotation] \n] {
-  say "parasitics: [string trim $line]"
+lassign [unannotated_loaded_drivers] unannotated loaded
+say "parasitics: $unannotated drivers unannotated, [llength $loaded] of them with loads"
+if {[llength $loaded] && !$estimate} {
+  lappend failures "[llength $loaded] loaded drivers have no parasitics, such as [lindex $loaded 0]"
 }
 
-# whole design
+# whole design: worst, total and count of failing endpoints
+set figures {}
 foreach delay {max min} check {setup hold} {
   set path [worst [find_timing_paths -path_delay $delay -group_path_count 1]]
   if {$path eq ""} {
     lappend failures "no $check path was found"
     continue
   }
-  say "worst $check: [slack_text $path]"
-  if {[get_property $path slack] < 0} {
-    lappend failures [format "$check slack %.1f ps" [get_property $path slack]]
+  set failing [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+  set total [tcl::mathop::+ 0.0 {*}[lmap item $failing { get_property $item slack }]]
+  set slack [get_property $path slack]
+  say [format "%s: worst %.1f ps, total %.1f ps over %d failing endpoints" $check $slack $total [llength $failing]]
+  say "  worst path [slack_text $path]"
+  lappend figures [format "%s %.1f (total %.1f)" $check $slack $total]
+  if {$slack < 0} {
+    lappend failures [format "%s worst %.1f ps, total %.1f ps" $check $slack $total]
+  }
+  with_output_to_variable text { report_checks -path_delay $delay -format full_clock_expanded -digits 1 }
+  puts $report $text
+  puts $report "$check slack of every failing endpoint:"
+  foreach line [lsort -real -index 0 [lmap item $failing { list [get_property $item slack] [slack_text $item] }]] {
+    puts $report "  [lindex $line 1]"
   }
 }
 
-# partition crossings: every path through a partition's pins, worst per endpoint
+# partition crossings by class: from one instance to another, between an
+# instance and the top's own registers, and between a port and an instance
+set members [dict create]
+foreach instance [dict keys $partitions] {
+  dict set members $instance [get_cells $instance/*]
+}
+set top_cells {}
+foreach cell [all_registers -cells] {
+  if {[string first / [get_full_name $cell]] < 0} {
+    lappend top_cells $cell
+  }
+}
+set classes {}
+foreach from [dict keys $partitions] {
+  foreach to [dict keys $partitions] {
+    if {$from ne $to} {
+      lappend classes $from $to [list -from [dict get $members $from] -to [dict get $members $to]]
+    }
+  }
+  lappend classes top $from [list -from $top_cells -to [dict get $members $from]]
+  lappend classes $from top [list -from [dict get $members $from] -to $top_cells]
+  lappend classes port $from [list -from [all_inputs -no_clocks] -to [dict get $members $from]]
+  lappend classes $from port [list -from [dict get $members $from] -to [all_outputs]]
+}
+
+say "crossings: worst slack of each class in ps"
+say [format "  %-8s %-8s %9s %9s" from to setup hold]
+set crossed 0
+set crossing {}
+foreach {from to selection} $classes {
+  set line [format "  %-8s %-8s" $from $to]
+  set found 0
+  foreach delay {max min} check {setup hold} {
+    set path [worst [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1]]
+    if {$path eq ""} {
+      append line [format " %9s" -]
+      continue
+    }
+    set ends "[side_of [get_property $path startpoint] $partitions] -> [side_of [get_property $path endpoint] $partitions]"
+    if {$ends ne "$from -> $to"} {
+      error "crossing $from -> $to: its worst $check path runs $ends"
+    }
+    set slack [get_property $path slack]
+    set found 1
+    append line [format " %9.1f" $slack]
+    dict set crossing $check "$from -> $to" $slack
+  }
+  if {$found} {
+    incr crossed
+    say $line
+  }
+}
+if {!$crossed} {
+  lappend failures "no path crosses a partition edge"
+}
+foreach check {setup hold} {
+  if {[dict exists $crossing $check]} {
+    set least [tcl::mathfunc::min {*}[dict values [dict get $crossing $check]]]
+    lappend figures [format "crossings %s %.1f" $check $least]
+  }
+}
+
+# every crossing endpoint, worst path each, for the report
 set boundary {}
 foreach instance [dict keys $partitions] {
   lappend boundary {*}[get_pins $instance/*]
 }
 foreach delay {max min} check {setup hold} {
-  set pairs [dict create]
   set lines {}
   foreach path [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1000000 \
                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    set pair "[level_of $start $partitions] -> [level_of $end $partitions]"
-    set slack [get_property $path slack]
-    lappend lines [list $slack $pair $start $end]
-    if {![dict exists $pairs $pair]} {
-      dict set pairs $pair [list 0 $slack]
-    }
-    lassign [dict get $pairs $pair] count least
-    dict set pairs $pair [list [incr count] [expr {min($least, $slack)}]]
+    set from [side_of [get_property $path startpoint] $partitions]
+    set to [side_of [get_property $path endpoint] $partitions]
+    lappend lines [list [get_property $path slack] "$from -> $to" \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
-  if {![llength $lines]} {
-    lappend failures "no $check path crosses a partition edge"
-    continue
-  }
-  say "$check crossings: [llength $lines] endpoints"
-  foreach {pair value} [lsort -stride 2 -index {1 1} -real $pairs] {
-    say [format "  %-20s %5d endpoints, worst %8.1f" $pair {*}$value]
-  }
-  puts $report "$check slack of every crossing endpoint:"
+  puts $report "$check slack of every crossing endpoint ([llength $lines]):"
   foreach line [lsort -real -index 0 $lines] {
-    puts $report [format "  %8.1f  %-20s %s -> %s" {*}$line]
+    puts $report [format "  %8.1f  %-18s %s -> %s" {*}$line]
   }
 }
 
-# master banks in the top, from the updater's layout and its place in the top's
-set top_layout [def_read $views/[lindex $levels 0]/layout/final.def]
-set updater_level [dict get $partitions $updater]
-set updater_layout [def_read $views/$updater_level/layout/final.def]
-set file [open $::env(BANK_LEF)]
-set text [read $file]
-close $file
-set macro [string first "MACRO $bank_master" $text]
-if {$macro < 0 || ![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [string range $text $macro end] -> bank_width bank_height]} {
-  error "$::env(BANK_LEF) gives no size of $bank_master"
+# port paths as constrained, then with the neighbours' clock at either end of
+# its range: every maximum delay later and every minimum delay earlier. Only
+# ports with a delay count, so rst_n and the clock are left out.
+set delayed {set_input_delay {} set_output_delay {}}
+foreach call $port_delays {
+  dict lappend delayed [lindex $call 0] {*}[lindex $call 1 end]
 }
-set banks {}
-dict for {name value} [dict get $updater_layout components] {
-  lassign $value master x y
-  if {$master eq $bank_master} {
-    set centre [list [expr {$x + $bank_width / 2.0}] [expr {$y + $bank_height / 2.0}]]
-    dict set banks $name [to_parent $centre [dict get $updater_layout size] [placement $top_layout $updater]]
-  }
-}
-if {![dict size $banks]} {
-  error "the layout of $updater_level holds no $bank_master"
-}
-set bank_cells [dict create]
-foreach cell [get_cells -hierarchical -filter "ref_name == $bank_master"] {
-  dict set bank_cells [string map {\\ ""} [get_full_name $cell]] $cell
-}
-
-# each quadrant's route to its farthest bank, stage by stage
-say "farthest bank: the largest Manhattan distance from the mean of the equalizer's update output pins"
-say "to the centre of a $bank_master, both taken from the layouts and placed in the top"
-foreach quadrant $quadrants {
-  if {![dict exists $partitions $quadrant]} {
-    lappend failures "$quadrant is not a partition of [lindex $levels 0]"
-    continue
-  }
-  set level [dict get $partitions $quadrant]
-  set layout [def_read $views/$level/layout/final.def]
-  set points {}
-  dict for {name value} [dict get $layout pins] {
-    lassign $value direction x y
-    if {[string match $update_ports $name] && $direction eq "OUTPUT"} {
-      lappend points [to_parent [list $x $y] [dict get $layout size] [placement $top_layout $quadrant]]
-    }
-  }
-  if {![llength $points]} {
-    lappend failures "$level has no $update_ports output pins in its layout"
-    continue
-  }
-  set mean [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}] \
-                 [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
-  set far ""
-  dict for {name centre} $banks {
-    if {$far eq "" || [distance $mean $centre] > [distance $mean [dict get $banks $far]]} {
-      set far $name
-    }
-  }
-  set bank_name $updater/$far
-  if {![dict exists $bank_cells $bank_name]} {
-    lappend failures "the netlist has no bank $bank_name"
-    continue
-  }
-  say [format "%s: update pins at (%.1f, %.1f) um, farthest bank %s at (%.1f, %.1f) um, %.1f um away" \
-    $quadrant {*}$mean $bank_name {*}[dict get $banks $far] [distance $mean [dict get $banks $far]]]
-
-  set start [get_pins $quadrant/$update_ports -filter "direction == output"]
-  set route [update_route $start [data_ends [get_pins -of_objects [dict get $bank_cells $bank_name]]]]
-  if {![llength $route]} {
-    lappend failures "no path leads from the update outputs of $quadrant to $bank_name within six register stages"
-    continue
-  }
+set port_selections [list [list -from [lsort -unique [dict get $delayed set_input_delay]]] \
+                          [list -to [lsort -unique [dict get $delayed set_output_delay]]]]
+proc port_paths {label} {
+  set found {}
   foreach delay {max min} check {setup hold} {
-    set least ""
-    for {set stage 0} {$stage < [llength $route]} {incr stage} {
-      if {$stage == 0} {
-        set selection [list -through $start -to [lindex $route 0]]
-      } else {
-        set selection [list -from [get_cells -of_objects [lindex $route $stage-1]] -to [lindex $route $stage]]
-      }
+    foreach side {in out} selection $::port_selections {
       set path [worst [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1]]
-      say "  $check stage [expr {$stage + 1}] of [llength $route]: [slack_text $path]"
-      if {$path ne "" && ($least eq "" || [get_property $path slack] < [lindex $least 0])} {
-        set least [list [get_property $path slack] $selection]
+      if {$path eq ""} {
+        error "no $check path $side of a port"
       }
+      say [format "  %-16s %-5s %-3s %s" $label $check $side [slack_text $path]]
+      dict set found $check $side [get_property $path slack]
     }
-    if {$least eq ""} {
-      lappend failures "$quadrant: no $check path on the way to $bank_name"
-      continue
-    }
-    say [format "  %s worst %s slack %.1f ps" $quadrant $check [lindex $least 0]]
-    if {[lindex $least 0] < 0} {
-      lappend failures [format "%s: %s slack %.1f ps on the way to %s" $quadrant $check [lindex $least 0] $bank_name]
-    }
-    with_output_to_variable text [list report_checks -path_delay $delay {*}[lindex $least 1] \
-      -format full_clock_expanded -digits 1]
-    puts $report $text
   }
+  return $found
+}
+say "port paths, worst slack in ps"
+set constrained [port_paths constrained]
+set moved [move_port_delays $port_range]
+if {!$moved} {
+  lappend failures "the constraints set no port delay to move"
+}
+set ranged [port_paths "+/-$port_range ps"]
+foreach check {setup hold} {
+  set least [tcl::mathfunc::min {*}[dict values [dict get $ranged $check]]]
+  lappend figures [format "ports %s %.1f" $check $least]
+  foreach side {in out} {
+    set shift [expr {[dict get $constrained $check $side] - [dict get $ranged $check $side]}]
+    if {$shift < $port_range - 0.5} {
+      lappend failures [format "moving the port delays by %g ps moved %s %s slack by only %.1f ps" \
+        $port_range $check $side $shift]
+    }
+  }
+  if {$least < 0} {
+    lappend failures [format "port %s slack %.1f ps with the neighbours' clock %g ps off" $check $least $port_range]
+  }
+}
+foreach delay {max min} selection $port_selections {
+  with_output_to_variable text { report_checks -path_delay $delay {*}$selection -format full_clock_expanded -digits 1 }
+  puts $report $text
 }
 
 foreach failure $failures {
   say "miss  $failure"
 }
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-say "$verdict[expr {$estimate ? " (estimate)" : ""}]  flat timing of [lindex $levels 0], $mode at $corner"
+say "$verdict[expr {$estimate ? " (estimate)" : ""}]  flat timing $mode $corner: [join $figures {, }]"
 close $report
 exit [expr {[llength $failures] ? 1 : 0}]

@@ -12,23 +12,76 @@ CELL_NAME = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 # taps, fillers and decaps carry no logic and are not counted as cells
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
-VERILOG_WORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign",
-                 "supply0", "supply1", "tri", "parameter", "localparam", "specify", "endspecify"}
-VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
-DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
+DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+DEF_COUNT = re.compile(r"^\s*COMPONENTS\s+(\d+)\s*;", re.M)
+
+# tokens of a gate-level netlist: escaped names, names, sized numbers, strings and punctuation
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\"[^\"]*\"|[()\[\]{},;:.=#~&|^+\-*/<>!?@]|\S")
+DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
+
+
+def def_masters(path, text):
+    count = DEF_COUNT.search(text)
+    section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
+    if not count or not section:
+        raise ValueError(f"{path}: COMPONENTS section has no count or no end")
+    masters = []
+    for statement in section.group(1).split(";"):
+        if not statement.strip():
+            continue
+        match = DEF_COMPONENT.match(statement)
+        if not match:
+            raise ValueError(f"{path}: unparsed component {statement.strip()[:80]!r}")
+        masters.append(match.group(2))
+    if len(masters) != int(count.group(1)):
+        raise ValueError(f"{path}: COMPONENTS counts {count.group(1)} and lists {len(masters)}")
+    return masters
+
+
+def verilog_masters(path, text):
+    """Master of every instance in a netlist of one flat module; any other statement is an error."""
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    masters = []
+    modules = 0
+    statement = []
+    start = 0
+    for match in TOKEN.finditer(text):
+        token = match.group(0)
+        if not statement:
+            start = match.start()
+        if token == "endmodule" and not statement:
+            continue
+        if token != ";":
+            statement.append(token)
+            continue
+        head = statement[0] if statement else ""
+        if head == "module":
+            modules += 1
+        elif head in DECLARATIONS or head == "assign":
+            pass
+        elif (len(statement) >= 4 and re.match(r"[A-Za-z_]", head) and statement[2] == "("
+              and statement[-1] == ")" and (statement[1].startswith("\\") or re.match(r"[A-Za-z_]", statement[1]))):
+            masters.append(head)
+        else:
+            line = text.count("\n", 0, start) + 1
+            raise ValueError(f"{path}: unparsed statement at line {line}: {' '.join(statement)[:80]!r}")
+        statement = []
+    if statement:
+        raise ValueError(f"{path}: the netlist ends inside a statement: {' '.join(statement)[:80]!r}")
+    if modules != 1:
+        raise ValueError(f"{path}: {modules} modules, where one flat module is read")
+    return masters
 
 
 def masters_of(path):
     """Master name of every instance in a DEF or a gate-level netlist."""
     with open(path, errors="replace") as handle:
         text = handle.read()
-    if re.search(r"^\s*COMPONENTS\s+\d+\s*;", text, re.M):
-        section = re.search(r"^\s*COMPONENTS\s+\d+\s*;(.*?)^\s*END\s+COMPONENTS", text, re.M | re.S)
-        if not section:
-            raise ValueError(f"{path}: COMPONENTS section has no end")
-        return [master for _, master in DEF_COMPONENT.findall(section.group(1))]
+    if DEF_COUNT.search(text):
+        return def_masters(path, text)
     if re.search(r"^\s*module\s", text, re.M):
-        return [master for master, _ in VERILOG_INSTANCE.findall(text) if master not in VERILOG_WORDS]
+        return verilog_masters(path, text)
     raise ValueError(f"{path}: neither a DEF with COMPONENTS nor a Verilog netlist")
 
 
@@ -43,7 +96,7 @@ def count_level(path, levels):
         elif match:
             counts[FLAVOURS[match.group(1)]] += 1
         else:
-            counts["macro"] += 1
+            counts["macro:" + master] += 1
     return counts
 
 
@@ -103,10 +156,16 @@ def main():
     scope = "hierarchy" if tops else "sum"
     print(f"{scope:<16} {'':>6} {cells(total):>8} {total['LVT']:>8} {total['RVT']:>8} "
           f"{total['SLVT']:>8} {share(total):>7.2f}")
-    print("taps, fillers, decaps, macros and partitions are not counted as cells")
+    macros = sorted({key.split(":", 1)[1] for level in counts.values() for key in level if key.startswith("macro:")})
+    print(f"taps, fillers, decaps, partitions and macros ({', '.join(macros) or 'none'}) are not counted as cells")
 
-    verdict = "PASS" if share(total) <= args.limit else "FAIL"
-    print(f"{verdict}  SLVT share {share(total):.2f}% of {cells(total)} cells (limit {args.limit:g}%)")
+    over = [name for name, level in counts.items() if share(level) > args.limit]
+    if share(total) > args.limit:
+        over.append(scope)
+    levels = ", ".join(f"{name} {share(level):.1f}%" for name, level in counts.items())
+    verdict = "FAIL" if over else "PASS"
+    print(f"{verdict}  SLVT share {share(total):.2f}% of {cells(total)} cells over the {scope} "
+          f"({levels}; limit {args.limit:g}%{', over at ' + ', '.join(over) if over else ''})")
     return 0 if verdict == "PASS" else 1
 
 
