@@ -1,3 +1,4 @@
+set clock_range 0
 source constraints/luteq_flow.sdc
 
 # mode
