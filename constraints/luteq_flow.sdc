@@ -20,30 +20,24 @@ set_timing_derate -late -net_delay 1.05
 # port delays against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-# The neighbours may clock their port registers up to 80 ps either side of that arrival, so layout repairs
-# hold for inputs that change 80 ps early and outputs captured 80 ps late. Sign-off's modes set the range
-# to 0 and judge the budgets as specified.
-if {![info exists clock_range]} {
-  set clock_range 80
-}
 
 # samples from timing recovery
 set samples [get_ports {sample_data* sample_valid}]
 set_input_delay {*}$outside -max 280 $samples
-set_input_delay {*}$outside -min [expr {-$clock_range}] $samples
+set_input_delay {*}$outside -min 0 $samples
 
 # decisions to the FEC
 set decisions [get_ports {decision_data* decision_valid}]
 set_output_delay {*}$outside -max 320 $decisions
-set_output_delay {*}$outside -min [expr {-$clock_range}] $decisions
+set_output_delay {*}$outside -min 0 $decisions
 
 # configuration streams
 set config_inputs [get_ports {config_in_data* config_in_valid config_out_ready}]
 set_input_delay {*}$outside -max 390 $config_inputs
-set_input_delay {*}$outside -min [expr {-$clock_range}] $config_inputs
+set_input_delay {*}$outside -min 0 $config_inputs
 set config_outputs [get_ports {config_in_ready config_out_data* config_out_valid}]
 set_output_delay {*}$outside -max 390 $config_outputs
-set_output_delay {*}$outside -min [expr {-$clock_range}] $config_outputs
+set_output_delay {*}$outside -min 0 $config_outputs
 
 # scan
 # scan_en is static through capture, and shift is timed by the shift-mode sign-off at 10 ns

@@ -1,4 +1,3 @@
-set clock_range 0
 source constraints/luteq_flow.sdc
 
 # mode
