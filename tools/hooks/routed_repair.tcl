@@ -1,4 +1,6 @@
-# repair on extracted wires of the routed layout
+# repair on extracted wires of the routed layout; buffers stay, so that
+# every port keeps the one that sign-off asks for
 set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(ROUTED_RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(ROUTED_RCX_RULES)] \
+  -repair_args [list -skip_buffer_removal]
