@@ -4,7 +4,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
   $::env(ROUTING_LAYER_RESERVE)
 
 # the repair after global routing took out the buffer of an input port, and
-# sign-off wants one between every port and the logic, so port buffers stay
+# sign-off wants one between every port and the logic, so port buffers stay;
+# hold repair may already have made some of them HB delay cells
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -13,7 +14,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [string match BUF* [[$inst getMaster] getName]] } {
+    if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
       $inst setDoNotTouch 1
       incr port_buffers
     }

@@ -1,6 +1,31 @@
 # setup slack falls by up to 10 ps from global routes to extracted wires,
 # so timing is repaired once more on the routed layout
+# port buffers were held through global routing so that its repair kept them;
+# here they may be resized, and every port must still have one afterwards
+proc port_buffers {} {
+  set buffers {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [regexp {^(BUF|HB)} [[$inst getMaster] getName]] } {
+        lappend buffers [$bterm getName]
+        $inst setDoNotTouch 0
+      }
+    }
+  }
+  return [lsort -unique $buffers]
+}
+set buffered [port_buffers]
 source $::env(PNR_HOOKS)/routed_repair.tcl
+set kept [port_buffers]
+if { $kept != $buffered } {
+  utl::error FLW 901 "The routed repair left [llength $kept] of [llength $buffered] buffered ports with a buffer."
+}
+utl::report "Buffered ports after the routed repair: [llength $kept]."
 
 # the repair routes again, so the router's report of the first pass is stale
 drt::check_drc -output_file $::env(REPORTS_DIR)/5_route_drc.rpt
