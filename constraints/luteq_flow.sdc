@@ -63,4 +63,5 @@ set_false_path -hold -from [get_ports rst_n]
 # other half of the period, so these paths cannot meet setup at the functional period. They are false
 # while scan_en is low: each routed partition proves equal to its RTL, which has no scan, with scan_en
 # at 0 and its scan inputs free, so nothing inside reads them. Shift setup and all hold stay timed.
-set_false_path -setup -to [get_pins {u_eq0/scan_in* u_eq1/scan_in* u_eq2/scan_in* u_eq3/scan_in* u_upd/scan_in*}]
+# The pins are named as points on the path, so that flat timing of the hierarchy honours them too.
+set_false_path -setup -through [get_pins {u_eq0/scan_in* u_eq1/scan_in* u_eq2/scan_in* u_eq3/scan_in* u_upd/scan_in*}]
