@@ -82,7 +82,15 @@ define equiv_final_level
 	  build/equiv-final/$(1)/ref/ref.v.boxes build/equiv-final/$(1)/in/ref.v.boxes
 	python3 scripts/remove_ports.py --top $(2) $(foreach port,$(7),--port $(port)) $(call equiv_box_pins,$(4),$(8)) \
 	  $(5) build/equiv-final/$(1)/in/final.v
-	cp -rl build/synth/$(1)/stages build/equiv-final/$(1)/in/stages
+	mkdir -p build/equiv-final/$(1)/in/stages
+	for stage in build/synth/$(1)/stages/*; do \
+	  name=build/equiv-final/$(1)/in/stages/$$(basename $$stage); \
+	  case "$(8)" in \
+	    ?*) case $$stage in *.v) python3 scripts/remove_ports.py $(call equiv_box_pins,$(4),$(8)) \
+	          $$stage $$name > /dev/null || exit 1; continue;; esac;; \
+	  esac; \
+	  cp -l $$stage $$name; \
+	done
 	@golden_x=free; \
 	if grep -qwE '^(x|undriven|full_case|parallel_case)' build/equiv-final/$(1)/ref/ref.findings; then \
 	  golden_x=dont_care; echo "$(1): the reference holds x or open cases, so its x values are don't-care"; \
