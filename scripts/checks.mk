@@ -164,7 +164,7 @@ ir-sum:
 	  $(addprefix --run ,$(IR_RUNS))
 
 # the floorplan check holds placed layouts to the plan
-floorplan-placed:
+floorplan-placed: $(foreach level,$(CHECK_TOP) $(CHECK_PARTITIONS),$(CHECK_LAYOUTS)/$(level)/3_place.def)
 	@mkdir -p $(CHECK_DIR)/floorplan
 	@status=0; summary=""; \
 	for level in $(CHECK_TOP) $(CHECK_PARTITIONS); do \
