@@ -58,9 +58,14 @@ PNR_PARTITIONS = luteq_eq_wide luteq_eq_tall luteq_upd
 PNR_INPUTS_luteq = $(foreach block,$(PNR_PARTITIONS),build/pnr/$(block)/$(block).lef \
   $(foreach corner,$(PNR_VIEW_CORNERS),build/pnr/$(block)/$(block)_$(corner).lib))
 
+# the router's repair commands that a stage's scripts source
+PNR_STAGE_HOOKS_4_1_cts = clock_tree_repair.tcl
+PNR_STAGE_HOOKS_5_2_route = routed_repair.tcl
+
 define pnr_stage
 $(call pnr_results,$(1))/$(call stage_field,$(2),1).odb: \
-    $(call pnr_results,$(1))/$(call stage_field,$(2),2).odb $(call stage_scripts,$(2))
+    $(call pnr_results,$(1))/$(call stage_field,$(2),2).odb $(call stage_scripts,$(2)) \
+    $(addprefix $(PNR_HOOKS)/,$(PNR_STAGE_HOOKS_$(call stage_field,$(2),1)))
 	$$(call pnr_make,$(1)) do-$(call stage_field,$(2),1)
 endef
 
