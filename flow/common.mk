@@ -59,6 +59,7 @@ export SCAN_CLOCK = clk
 export CLOCK_PORT = clk
 export MEMORY_CLOCK_PINS = rclk wclk
 export MEMORY_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
+export MEMORY_CLOCK_STRAP_LAYER = M5
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_MAX_SKEW = 60

@@ -24,6 +24,42 @@ foreach iterm $::memory_clock_pins {
 }
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+
+# a memory's clock buffer switches 50 fF and leads the rails' static drop,
+# so it sits centred under the nearest pair of supply straps
+set pair_centres {}
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+foreach swire [$vdd getSWires] {
+  foreach sbox [$swire getWires] {
+    if { ![$sbox isVia] && [[$sbox getTechLayer] getName] == $::env(MEMORY_CLOCK_STRAP_LAYER)
+        && [$sbox getDY] > [$sbox getDX] } {
+      lappend pair_centres [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    }
+  }
+}
+set vss_centres {}
+foreach swire [$vss getSWires] {
+  foreach sbox [$swire getWires] {
+    if { ![$sbox isVia] && [[$sbox getTechLayer] getName] == $::env(MEMORY_CLOCK_STRAP_LAYER)
+        && [$sbox getDY] > [$sbox getDX] } {
+      lappend vss_centres [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+    }
+  }
+}
+set pairs {}
+foreach centre [lsort -unique -integer $pair_centres] {
+  set partner ""
+  foreach other $vss_centres {
+    if { $partner == "" || abs($other - $centre) < abs($partner - $centre) } {
+      set partner $other
+    }
+  }
+  if { $partner != "" } {
+    lappend pairs [expr {($centre + $partner) / 2}]
+  }
+}
+utl::report "Supply strap pairs on $::env(MEMORY_CLOCK_STRAP_LAYER): [llength $pairs]."
 set index 0
 dict for {name iterms} $memories {
   set box [[lindex $iterms 0] getBBox]
@@ -40,10 +76,23 @@ dict for {name iterms} $memories {
     }
   }
   set offset [expr {round(2.0 * $dbu)}]
+  set width [$buffer_master getWidth]
   if { $pin_x - [$macro xMin] < [$macro xMax] - $pin_x } {
-    set x [expr {[$macro xMin] - $offset - [$buffer_master getWidth]}]
+    set x [expr {[$macro xMin] - $offset - $width}]
+    set side -1
   } else {
     set x [expr {[$macro xMax] + $offset}]
+    set side 1
+  }
+  set snapped ""
+  foreach centre $pairs {
+    set left [expr {$centre - $width / 2}]
+    if { $side * ($left - $x) >= 0 && ($snapped == "" || abs($left - $x) < abs($snapped - $x)) } {
+      set snapped $left
+    }
+  }
+  if { $snapped != "" } {
+    set x $snapped
   }
   set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$index]
   $buffer setLocation $x $pin_y
