@@ -20,6 +20,14 @@ proc port_buffers {} {
   return [lsort -unique $buffers]
 }
 set buffered [port_buffers]
+
+# port budgets count from the routed tree's mean arrival, as sign-off takes
+# them; the reference register chosen after the tree gave one update output
+# 15 ps more slack than the one chosen on the final layout
+extract_parasitics -for_timing -ext_model_file $::env(ROUTED_RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PNR_HOOKS)/routed_repair.tcl
 set kept [port_buffers]
 if { $kept != $buffered } {
