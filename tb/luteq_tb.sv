@@ -1550,6 +1550,53 @@ module luteq_tb;
     end
   endtask
 
+  // a preload cut by the header of the next preload, once after its header and once after a data word,
+  // with no frames moving, so that the readbacks give exactly the preloaded entries
+  task automatic check_cut_preloads();
+    logic [26:0] fields;
+    int patterns [2] = '{'h1c3, 'h2e6};
+    int means [2] = '{-'h2f00, 'h4a000};
+    int hits [2] = '{'h0101, 'h3c3c};
+    int discarded_before;
+    int discarded_after;
+    response_t entry;
+
+    wait_quiet();
+    response_log.delete();
+    send_read_counter(1);
+    for (int cut = 0; cut < 2; cut++) begin
+      fields = spare_fields();
+      fields[9:0] = 10'(patterns[cut]);
+      offer(header_word(OP_PRELOAD, fields));
+      if (cut == 1) offer({1'b0, 31'(random_word(PACKETS))});
+      send_preload(patterns[cut], means[cut], hits[cut]);
+    end
+    send_read_counter(1);
+    for (int cut = 0; cut < 2; cut++) send_readback(patterns[cut]);
+    wait_quiet();
+
+    if (response_log.size() != 6) begin
+      fail($sformatf("%0d responses to the cut preloads, not 6", response_log.size()));
+      return;
+    end
+    for (int index = 1; index < 3; index++) begin
+      if (response_log[index].opcode != OP_PRELOAD || response_log[index].status != STATUS_OK)
+        fail($sformatf("response %0d to the cut preloads is opcode %0d status %0d, not a preload OK", index,
+                       response_log[index].opcode, response_log[index].status));
+    end
+    discarded_before = int'(response_log[0].words[1][23:0]);
+    discarded_after = int'(response_log[3].words[1][23:0]);
+    if (discarded_after - discarded_before != 3)
+      fail($sformatf("the cut preloads discarded %0d words, not 3", discarded_after - discarded_before));
+    for (int cut = 0; cut < 2; cut++) begin
+      entry = response_log[4 + cut];
+      if (entry.opcode != OP_READBACK || entry.status != STATUS_OK || signed24(entry.words[1][23:0]) != means[cut]
+          || int'(entry.words[2][15:0]) != hits[cut])
+        fail($sformatf("pattern %03h read back %h %h after a cut preload of %h %h", patterns[cut], entry.words[1],
+                       entry.words[2], 24'(means[cut]), 16'(hits[cut])));
+    end
+  endtask
+
   task automatic test_tap_change();
     data_kind = DATA_CHANNEL;
     stats_set = 0;
@@ -1622,6 +1669,7 @@ module luteq_tb;
     run(200);
     traffic = TRAFFIC_OFF;
     run(20);
+    check_cut_preloads();
 
     $display("symbol errors %0d of %0d, %0d write taps taken, %0d answered BUSY", symbol_errors, symbols_compared,
              written_taps, busy_responses);
