@@ -204,4 +204,5 @@ own-checks: $(call check_ready,$(CHECK_SOURCE)) $(NETSIM_CELLS)
 	  --check "4 SLVT share=$(MAKE) --no-print-directory vt-share" \
 	  --check "5 IR sum=$(MAKE) --no-print-directory ir-sum" \
 	  --check "6 floorplan=$(MAKE) --no-print-directory floorplan-placed" \
-	  --check "7 reset xprop=$(MAKE) --no-print-directory reset-xprop-final"
+	  --check "7 reset xprop=$(MAKE) --no-print-directory reset-xprop-final" \
+	  --check "8 scan shift=$(MAKE) --no-print-directory scan-shift NETSIM_STAGE=6_final"

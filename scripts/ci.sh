@@ -38,7 +38,7 @@ step update_latency make latency
 
 # testbench and mutants of every level, side by side
 for level in $levels; do
-  step "function_$level" bash -c "signoff run signoff/$level.toml --only lock,design,bench,mutants -j 3 --out $log_dir/signoff-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'" &
+  step "function_$level" bash -c "signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 3 --out $log_dir/signoff-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'" &
 done
 wait
 

@@ -356,19 +356,29 @@ def read_report(path):
         fields = line.split()
         if len(fields) != 5 or fields[2] not in ("yes", "no"):
             raise NetlistError(f"{path}: cannot read '{line}'")
-        rows[int(fields[0])] = {
+        rows.setdefault(int(fields[0]), []).append({
             "length": int(fields[1]),
             "inverting": fields[2] == "yes",
             "first": fields[3].replace("\\", ""),
             "last": fields[4].replace("\\", ""),
-        }
+        })
     if sorted(rows) != list(range(CHAINS)):
         raise NetlistError(f"{path}: chains {sorted(rows)} instead of 0 to {CHAINS - 1}")
     return rows
 
 
-def compare_with_report(chain, row):
+def compare_with_report(chain, rows):
+    """The first row is the level's stretch before any partition; a later row
+    of one flop is the flop that the stitcher keeps after the last partition."""
     problems = []
+    row = rows[0]
+    for tail in rows[1:]:
+        last = chain.flops[-1] if chain.flops else None
+        if tail["length"] != 1 or tail["first"] != tail["last"]:
+            problems.append(f"tail row of {tail['length']} flops, {tail['first']} to {tail['last']}")
+        elif last is None or last[0] != () or last[1].name != tail["first"]:
+            found = last[1].name if last else "no flop"
+            problems.append(f"last flop {found}, report tail {tail['first']}")
     own = chain.own
     if len(own) != row["length"]:
         problems.append(f"{len(own)} flops of the level's own against {row['length']} in the report")
@@ -532,7 +542,7 @@ def chain_table(chains, report, results):
                 problems.append(f"{result['random_errors']} random bits wrong at scan_out")
             if result["state_errors"]:
                 problems.append(f"{result['state_errors']} flops hold the wrong bit")
-        table.append(f"{chain.index:>5} {length:>6} {len(chain.own):>5} {report[chain.index]['length']:>6} "
+        table.append(f"{chain.index:>5} {length:>6} {len(chain.own):>5} {report[chain.index][0]['length']:>6} "
                      f"{'yes' if chain.parity else 'no':>7} {flush:>5} {random:>6} {state:>5}  "
                      f"{'FAIL' if problems else 'PASS'}")
         table += [f"        {problem}" for problem in problems]
