@@ -47,8 +47,11 @@ set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 $scan_inputs
 # Both sign-off modes hold scan_en by case analysis (0 in func, 1 in shift), so it switches only between
 # modes, and no path from it is timed in either. Its tree runs into every partition's scan muxes and
-# cannot settle in one functional cycle, so the layout's setup repair leaves it alone.
-set_false_path -setup -from [get_ports scan_en]
+# cannot settle in one functional cycle, so the layout's setup repair leaves it alone. The functional
+# mode sets case_mode, and there the exception would match no path.
+if {![info exists case_mode]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

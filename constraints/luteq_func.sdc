@@ -1,3 +1,4 @@
+set case_mode func
 source constraints/luteq_flow.sdc
 
 # mode
