@@ -52,6 +52,7 @@ PNR_PDN_luteq_eq_wide = pdn_eq.tcl
 PNR_PDN_luteq_eq_tall = pdn_eq.tcl
 PNR_PDN_luteq_upd = pdn_upd.tcl
 PNR_PDN_luteq = pdn_top.tcl,pdn_pin_clearance.tcl
+PNR_FINAL_SCRIPTS_luteq = final_pre_top.tcl
 
 # the top is placed on the partitions' abstracts
 PNR_PARTITIONS = luteq_eq_wide luteq_eq_tall luteq_upd
@@ -91,7 +92,8 @@ $(call pnr_results,$(1))/4_cts.odb: $(call pnr_results,$(1))/4_1_cts.odb
 $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_3_fillcell.odb
 	$$(call pnr_make,$(1)) do-5_route do-5_route.sdc
 
-$(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb
+$(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb \
+    $(addprefix flow/scripts/,$(PNR_FINAL_SCRIPTS_$(1)))
 	$$(call pnr_make,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb
