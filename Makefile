@@ -98,6 +98,10 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 
 # hand-off views of every level, from the flow and the sign-off runs
 .PHONY: handoff
+# the top's supply feed points under its bumps, from its routed DEF
+bump-sources: build/pnr/luteq/final.def
+	python3 scripts/bump_sources.py --def $< --config signoff/luteq.toml --die 313
+
 handoff:
 	python3 scripts/handoff.py $(foreach level,$(PARTITIONS),--partition $(level)) $(PARTITIONS) luteq
 

@@ -57,3 +57,12 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "asynchronous reset pin; the two synchroniser stages stay off the scan chains, so shift keeps the same structure"
+
+# The supply mesh is fed from 16 um bumps on a 50 um grid, VDD and VSS alternating,
+# each at points along its own net's M9 strap under the pad; make bump-sources
+# writes them again from the routed DEF.
+[power]
+# bump feed points, written by scripts/bump_sources.py from the routed DEF
+sources.VDD = [["M9", 28.68, 17.0], ["M9", 28.68, 21.0], ["M9", 28.68, 25.0], ["M9", 28.68, 29.0], ["M9", 28.68, 33.0], ["M9", 28.68, 117.0], ["M9", 28.68, 121.0], ["M9", 28.68, 125.0], ["M9", 28.68, 129.0], ["M9", 28.68, 133.0], ["M9", 28.68, 217.0], ["M9", 28.68, 221.0], ["M9", 28.68, 225.0], ["M9", 28.68, 229.0], ["M9", 28.68, 233.0], ["M9", 68.68, 67.0], ["M9", 68.68, 71.0], ["M9", 68.68, 75.0], ["M9", 68.68, 79.0], ["M9", 68.68, 83.0], ["M9", 68.68, 167.0], ["M9", 68.68, 171.0], ["M9", 68.68, 175.0], ["M9", 68.68, 179.0], ["M9", 68.68, 183.0], ["M9", 68.68, 267.0], ["M9", 68.68, 271.0], ["M9", 68.68, 275.0], ["M9", 68.68, 279.0], ["M9", 68.68, 283.0], ["M9", 128.68, 17.0], ["M9", 128.68, 21.0], ["M9", 128.68, 25.0], ["M9", 128.68, 29.0], ["M9", 128.68, 33.0], ["M9", 128.68, 117.0], ["M9", 128.68, 121.0], ["M9", 128.68, 125.0], ["M9", 128.68, 129.0], ["M9", 128.68, 133.0], ["M9", 128.68, 217.0], ["M9", 128.68, 221.0], ["M9", 128.68, 225.0], ["M9", 128.68, 229.0], ["M9", 128.68, 233.0], ["M9", 168.68, 67.0], ["M9", 168.68, 71.0], ["M9", 168.68, 75.0], ["M9", 168.68, 79.0], ["M9", 168.68, 83.0], ["M9", 168.68, 167.0], ["M9", 168.68, 171.0], ["M9", 168.68, 175.0], ["M9", 168.68, 179.0], ["M9", 168.68, 183.0], ["M9", 168.68, 267.0], ["M9", 168.68, 271.0], ["M9", 168.68, 275.0], ["M9", 168.68, 279.0], ["M9", 168.68, 283.0], ["M9", 228.68, 17.0], ["M9", 228.68, 21.0], ["M9", 228.68, 25.0], ["M9", 228.68, 29.0], ["M9", 228.68, 33.0], ["M9", 228.68, 117.0], ["M9", 228.68, 121.0], ["M9", 228.68, 125.0], ["M9", 228.68, 129.0], ["M9", 228.68, 133.0], ["M9", 228.68, 217.0], ["M9", 228.68, 221.0], ["M9", 228.68, 225.0], ["M9", 228.68, 229.0], ["M9", 228.68, 233.0], ["M9", 268.68, 67.0], ["M9", 268.68, 71.0], ["M9", 268.68, 75.0], ["M9", 268.68, 79.0], ["M9", 268.68, 83.0], ["M9", 268.68, 167.0], ["M9", 268.68, 171.0], ["M9", 268.68, 175.0], ["M9", 268.68, 179.0], ["M9", 268.68, 183.0], ["M9", 268.68, 267.0], ["M9", 268.68, 271.0], ["M9", 268.68, 275.0], ["M9", 268.68, 279.0], ["M9", 268.68, 283.0]]
+sources.VSS = [["M9", 26.08, 67.0], ["M9", 26.08, 71.0], ["M9", 26.08, 75.0], ["M9", 26.08, 79.0], ["M9", 26.08, 83.0], ["M9", 26.08, 167.0], ["M9", 26.08, 171.0], ["M9", 26.08, 175.0], ["M9", 26.08, 179.0], ["M9", 26.08, 183.0], ["M9", 26.08, 267.0], ["M9", 26.08, 271.0], ["M9", 26.08, 275.0], ["M9", 26.08, 279.0], ["M9", 26.08, 283.0], ["M9", 66.08, 17.0], ["M9", 66.08, 21.0], ["M9", 66.08, 25.0], ["M9", 66.08, 29.0], ["M9", 66.08, 33.0], ["M9", 66.08, 117.0], ["M9", 66.08, 121.0], ["M9", 66.08, 125.0], ["M9", 66.08, 129.0], ["M9", 66.08, 133.0], ["M9", 66.08, 217.0], ["M9", 66.08, 221.0], ["M9", 66.08, 225.0], ["M9", 66.08, 229.0], ["M9", 66.08, 233.0], ["M9", 126.08, 67.0], ["M9", 126.08, 71.0], ["M9", 126.08, 75.0], ["M9", 126.08, 79.0], ["M9", 126.08, 83.0], ["M9", 126.08, 167.0], ["M9", 126.08, 171.0], ["M9", 126.08, 175.0], ["M9", 126.08, 179.0], ["M9", 126.08, 183.0], ["M9", 126.08, 267.0], ["M9", 126.08, 271.0], ["M9", 126.08, 275.0], ["M9", 126.08, 279.0], ["M9", 126.08, 283.0], ["M9", 166.08, 17.0], ["M9", 166.08, 21.0], ["M9", 166.08, 25.0], ["M9", 166.08, 29.0], ["M9", 166.08, 33.0], ["M9", 166.08, 117.0], ["M9", 166.08, 121.0], ["M9", 166.08, 125.0], ["M9", 166.08, 129.0], ["M9", 166.08, 133.0], ["M9", 166.08, 217.0], ["M9", 166.08, 221.0], ["M9", 166.08, 225.0], ["M9", 166.08, 229.0], ["M9", 166.08, 233.0], ["M9", 226.08, 67.0], ["M9", 226.08, 71.0], ["M9", 226.08, 75.0], ["M9", 226.08, 79.0], ["M9", 226.08, 83.0], ["M9", 226.08, 167.0], ["M9", 226.08, 171.0], ["M9", 226.08, 175.0], ["M9", 226.08, 179.0], ["M9", 226.08, 183.0], ["M9", 226.08, 267.0], ["M9", 226.08, 271.0], ["M9", 226.08, 275.0], ["M9", 226.08, 279.0], ["M9", 226.08, 283.0], ["M9", 266.08, 17.0], ["M9", 266.08, 21.0], ["M9", 266.08, 25.0], ["M9", 266.08, 29.0], ["M9", 266.08, 33.0], ["M9", 266.08, 117.0], ["M9", 266.08, 121.0], ["M9", 266.08, 125.0], ["M9", 266.08, 129.0], ["M9", 266.08, 133.0], ["M9", 266.08, 217.0], ["M9", 266.08, 221.0], ["M9", 266.08, 225.0], ["M9", 266.08, 229.0], ["M9", 266.08, 233.0]]
+# end of bump feed points
