@@ -41,10 +41,20 @@ gds = "build/pnr/luteq_upd/final.gds"
 lib = { slow = "build/pnr/luteq_upd/luteq_upd_slow.lib", typical = "build/pnr/luteq_upd/luteq_upd_typical.lib", fast = "build/pnr/luteq_upd/luteq_upd_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_eq0/scan_in" = 0, "u_eq1/scan_in" = 0, "u_eq2/scan_in" = 0, "u_eq3/scan_in" = 0, "u_upd/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops and stitched into chains after the floorplan"
+reason = "flops are swapped for scan flops and stitched into chains after the floorplan, and the chains reach each partition's scan inputs through the top's lockup latches; each partition proves equal to its RTL with scan_en at 0 and its scan inputs free, so they are held here"
+
+[[allow]]
+what = "latch"
+names = ["*_scan_out_*_lockup"]
+reason = "lockup latches where a scan chain leaves an equalizer, open while the clock is low, so that skew between partitions costs no shift hold"
+
+[[allow]]
+what = "constant_output"
+names = ["config_out_data[26]"]
+reason = "the top bit of the status field, whose codes are 0 to 2, and data words carry their value in bits 23:0, so the bit is 0 in every response word (Interface and behaviour, Configuration packets)"
 
 [[crossing]]
 scheme = "synchroniser"
