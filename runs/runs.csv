@@ -42,3 +42,21 @@ eco_hold_first_budget,luteq_eq_wide,eco,4.5,0,-15.4,,0,6460,layout's own timing 
 eco_hold,luteq_eq_tall,eco,5.3,0,5.4,,0,6425,boundary minimum 10%; 16 delay cells before the boundary output buffers; slack electrical and routing pass
 eco_hold,luteq_eq_wide,eco,19.5,0,10.4,,0,6431,layout routed again with the new budget; no hold miss so unchanged; slack electrical and routing pass
 signoff_eq_wide_pass,luteq_eq_wide,signoff,19.5,0,10.4,0,0,3529,"whole sign-off run in both modes at three corners; SIGNOFF PASS"
+update_budget_5pct,luteq_eq_wide,signoff_slack,0.2,0,11.9,,0,,"update outputs guarantee 5% of the period; port buffers held through the routed repair"
+update_budget_5pct,luteq_eq_tall,signoff_slack,9.1,0,6.2,,0,,"update outputs guarantee 5% of the period; outer column vias on the pins' ends"
+update_budget_5pct,luteq_upd,signoff_slack,10.8,0,12.3,,0,,"update inputs count on 5% of the period"
+top_port_range,luteq,6_final,-198.1,,-1.4,,0,82104,"port minimum delays at -80 ps; scan_en timed at the functional period"
+top_scan_en,luteq,6_final,-5.4,-5.4,5.4,,0,82012,"port minimum delays at 0; false path for setup from scan_en; port buffer held at BUFx2"
+port_buffer_resize,luteq_eq_wide,6_final,0.9,0,7.7,,0,,"port buffers resized in the routed repair, none removed"
+port_buffer_resize,luteq_eq_tall,6_final,1.2,0,6.9,,0,,"port buffers resized in the routed repair, none removed"
+port_buffer_resize,luteq_upd,6_final,10.0,0,12.8,,0,,"port buffers resized in the routed repair, none removed"
+port_buffer_resize,luteq,6_final,0.0,0,11.0,,0,82044,"setup 0.0 at lockup latches, which borrow time"
+layout_final,luteq_eq_wide,6_final,2.4,0,7.9,,0,6455,"routed repair against the routed tree's reference register; memory clock buffers under strap pairs"
+layout_final,luteq_eq_tall,6_final,5.2,0,8.1,,0,6441,"routed repair against the routed tree's reference register; memory clock buffers under strap pairs"
+layout_final,luteq_upd,6_final,14.6,0,12.1,,0,8958,"routed repair against the routed tree's reference register; memory clock buffers under strap pairs"
+layout_final,luteq,6_final,0.0,0,12.8,,0,81989,"chain inputs false for setup as through points; setup 0.0 at lockup latches"
+signoff_first_pass,luteq_eq_wide,signoff,7.7,0,10.5,0,0,3553,"whole sign-off, both modes at three corners; SIGNOFF PASS; drop 0.292%"
+signoff_first_pass,luteq_eq_tall,signoff,6.9,0,12.3,0,0,3508,"whole sign-off; SIGNOFF PASS; drop 0.222%"
+signoff_first_pass,luteq_upd,signoff,17.0,0,12.0,0,0,5052,"whole sign-off; SIGNOFF FAIL on ir alone, 0.983% against 0.5%"
+signoff_first_pass,luteq,signoff,0.0,0,12.4,0,,,"whole sign-off on the partitions' views; ir fails at 20.3% against 2.5%; drc and lvs not finished when recorded"
+own_checks_flow,luteq,own_checks,-2.3,-14.3,10.7,,,,"flat timing, clock tree, bank paths, SLVT, floorplan, reset and scan shift on layout_final; partition skew 74.1 ps"
