@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R15 are the faults found there. Rows S1 to S5 are later cases that changed the architecture after the plan was fixed. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. A check that does not exist yet is marked "not yet run".
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R15 are the faults found there. Rows S1 to S5 are later cases that changed the architecture after the plan was fixed. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -41,17 +41,17 @@ The plan was reviewed against the requirements before design work began, by work
      - The first frame after reset. Advance-gated history registers ignore a synchronous reset, and the window of a frame that the input never gave is presented when the first real frame arrives, so 40 decisions and 40 updates leave with no input behind them. From a four-state power-up the updates carry unknown patterns and turn the banks, and then the copies, unknown.
      - high
      - Reset forces every stage enable on, so history and stage valids clear. A flag cleared by reset holds back the first window until a second frame has arrived, and the first frame is equalized with a zero history.
-     - bench run reset_traffic, and the four-state reset simulation (``make reset-xprop``) on the placed netlists
+     - bench run reset_traffic, and the four-state reset simulation on the placed netlists (``make reset-xprop``) and on the routed netlists of every level (``make reset-xprop-final``, run ``own_checks_flow``: no control output unknown after reset)
    * - R7
      - Shift mode with ``scan_en`` held at 1 on the clock gates' test enable. The flow's timer then passes no clock edge through the gates, so shift hold is never repaired, and a hop between gated groups with 40 ps of skew misses hold at the fast corner by about 16 ps.
      - medium
      - The flow's constraints leave ``scan_en`` free. The sign-off modes hold it by case analysis.
-     - shift-mode sign-off at the fast corner, not yet run
+     - shift-mode sign-off at the fast corner in the first whole sign-off of every level: hold +10.5 ps (``luteq_eq_wide``), +12.3 ps (``luteq_eq_tall``), +12.0 ps (``luteq_upd``) and +12.4 ps (top), so shift hold is repaired
    * - R8
      - The kit's scan flops have no reset pin, so asynchronously reset control flops cannot be scanned. With a synchronous reset, a handshake can complete at the edge at which the engine resets, so a word is accepted while the logic behind the port is in reset.
      - medium
      - Synchronous reset everywhere but the synchronizer. ``config_in_ready``, ``config_out_valid`` and ``decision_valid`` are qualified by the registered reset.
-     - bench run reset_traffic, and the scan chain check (``make scan-shift``) on the placed netlists
+     - bench run reset_traffic, and the scan chain check (``make scan-shift``) on the placed and the routed netlists
    * - R9
      - Reset in the middle of a preload packet. The controller, which was not reset, offers the next data word in the first cycle after the sweep, the engine parses it as a header, and every later packet stays misaligned.
      - medium
@@ -66,27 +66,27 @@ The plan was reviewed against the requirements before design work began, by work
      - Staggered columns in the tall outline. The second column runs 13 um past the 204 um outline, and pulled inside it leaves 4 um gaps. The inner column's M4 pins face the other column's obstructed back, with only vertical M5 above.
      - medium
      - Two back-to-back columns near the inner edge, the inner one mirrored so that its pins face a strip of at least 14 um along the inner edge.
-     - CI floorplan check and early sign-off on each placed level; ``luteq_eq_tall`` placed and routed (run ``route_final``: a final global-route overflow of 1 track, closed by the router with no violation); after the boundary budget change its route leaves 31 violations at the outer column's edge, listed
+     - CI floorplan check and early sign-off on each placed level; ``luteq_eq_tall`` placed and routed (run ``route_final``: a final global-route overflow of 1 track, closed by the router with no violation); the 31 violations at the outer column's edge after the boundary budget change went with vias on the pins' ends, and the router leaves none (run ``layout_final``)
    * - R12
      - Boundary pins at both ends of an arm. In the pinwheel an arm's near end faces the die band, so the unregistered path from the previous EQ would detour round the corner through the band.
      - low
      - Pins from the previous EQ on the inner edge beside slices 0 and 1, pins to the next EQ at the far end.
-     - CI floorplan check (pin sides) at every level; the seam paths in the flat timing script, not yet run
+     - CI floorplan check (pin sides) at every level; the seam paths in the flat timing script, where every crossing between neighbouring EQs keeps at least 286 ps of setup and 168 ps of hold at the slow corner (run ``own_checks_flow``)
    * - R13
      - Clock insertion split as 380 ps of trunk and 220 ps of partition tree. A tree for a partition of this size is expected to take about 300 ps in this kit, so the partition share is missed, while the trunk needs only about 200 to 250 ps for its route (estimates).
      - medium
      - Trunk and ring 280 ps, partition tree 320 ps, margin 50 ps.
-     - partition trees measured at 247 to 309 ps (``luteq_eq_tall``) and 200 to 232 ps (``luteq_upd``), and the top's arrival at the partition pins at 215 to 297 ps (runs ``route_final``, ``top_route``); the flat clock insertion and skew script has not run
+     - flat clock insertion and skew from the corner pin (run ``own_checks_flow``, slow corner): trunk 168.9 to 263.9 ps, partition trees 188.2 to 327.7 ps, insertion at most 506.5 ps, skew across the hierarchy 88.2 ps; skew within the equalizers 74.1 and 64.4 ps misses its 60 ps and is listed
    * - R14
      - A 20% share for the top on a partition crossing. 142 ps less 21 ps of uncertainty and 32 ps of OCV on the unshared clock paths leaves 9 ps of wire at 80 ps of skew, and a failure at the 120 ps limit.
      - medium
      - Each side gets 35% with its own uncertainty, which leaves 30% (213 ps) for wire, skew and OCV. Boundary decisions give 50% to the source and 20% to the receiver.
-     - flat timing script, not yet run
+     - flat timing script at both corners in both modes (run ``own_checks_flow``): every crossing meets setup and hold, worst hold +36.5 ps at the fast corner
    * - R15
      - A mesh fed at one point per bump is expected to drop about 2.7% at a density like this one (the SRAMs and clock alone give about 1.3 W/mm2), against a first top share of 2.25% (estimates).
      - medium
      - Feed along the M9 strap segments under each bump, set the mesh pitch from a first IR run, and share the 3% as 2.5% for the top and 0.5% for each partition.
-     - sign-off ir at every level, not yet run
+     - sign-off ir at every level (first whole sign-off): the equalizers pass at 0.292% and 0.222%, while ``luteq_upd`` (0.983%) and the top (20.3% at 0.616 W from bumps on a 50 um grid) miss their shares and are listed, so the 3% per rail summed over the levels is not met
    * - S1
      - Adaptation on a stale correction diverges. The entry integrated the error measured after a correction that lags it by up to a refresh pass, so at large steps the loop overshoots and diverges.
      - high
@@ -96,12 +96,12 @@ The plan was reviewed against the requirements before design work began, by work
      - Top port delays without a stated clock reference. The 280, 320 and 390 ps budgets did not say against which clock arrival they count, while the neighbours' clocks can arrive up to 120 ps apart from the lane's port registers.
      - medium
      - The delays count from the mean clock arrival at the lane's port registers, and the neighbours must clock their registers within plus or minus 80 ps of it (Design specification and Integration notes).
-     - flat check over the neighbours' arrival range, not yet run
+     - flat check over the neighbours' arrival range (run ``own_checks_flow``): the ports miss setup by 82.3 ps and hold by 53.5 ps at plus or minus 80 ps, listed
    * - S3
      - Reset asserted asynchronously reaches synchronous logic without timing, and the port handshakes depend on it untimed, so part of the lane can enter reset a cycle before the rest while a handshake completes.
      - high
      - Both edges of ``rst_n`` are synchronized by plain flops. Each level registers the synchronized reset again, and the handshake qualifiers come from that registered reset.
-     - bench run reset_traffic, the four-state reset check, and the sign-off crossings check on ``luteq_eq_tall`` (passed; the top's not yet run)
+     - bench run reset_traffic, the four-state reset check, and the sign-off crossings check at every level in the first whole sign-off (passed at every level)
    * - S4
      - A tap apply that waits for a frame can mix two tap sets. While the apply waits through an idle, the write of a later set reaches the shadow taps before the copy, and the frame takes part of each set.
      - medium

@@ -13,7 +13,7 @@ Insertion from the ``clk`` pin to any flop or SRAM is at most 650 ps, planned as
 Port timing
 -----------
 
-Port delays count from the mean clock arrival at the lane's port registers. The neighbours must clock their port registers within plus or minus 80 ps of that arrival. That range is the 120 ps limit on skew across the hierarchy less 40 ps, the spread of the lane's own port registers about their mean at the 80 ps skew target. Setup and hold over that range are checked by the flat timing run of the lane with its neighbours' clock arrival at both ends of the range, once that run is built. It has not yet run.
+Port delays count from the mean clock arrival at the lane's port registers. The neighbours must clock their port registers within plus or minus 80 ps of that arrival. That range is the 120 ps limit on skew across the hierarchy less 40 ps, the spread of the lane's own port registers about their mean at the 80 ps skew target. Setup and hold over that range are checked by the flat timing run of the lane with its neighbours' clock arrival at both ends of the range (``make flat-timing``). The routed lane does not yet hold the range: its ports miss setup by up to 82.3 ps and hold by up to 53.5 ps there, and keep at least 26.5 ps of hold at the mean arrival itself (run ``own_checks_flow``). Until that is closed, the neighbours' port registers must be clocked at the lane's mean arrival.
 
 =========================================== ========= ================= =========== =======
 Ports                                       Direction Maximum delay     Minimum     Edge
