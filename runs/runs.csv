@@ -58,5 +58,5 @@ layout_final,luteq,6_final,0.0,0,12.8,,0,81989,"chain inputs false for setup as 
 signoff_first_pass,luteq_eq_wide,signoff,7.7,0,10.5,0,0,3553,"whole sign-off, both modes at three corners; SIGNOFF PASS; drop 0.292%"
 signoff_first_pass,luteq_eq_tall,signoff,6.9,0,12.3,0,0,3508,"whole sign-off; SIGNOFF PASS; drop 0.222%"
 signoff_first_pass,luteq_upd,signoff,17.0,0,12.0,0,0,5052,"whole sign-off; SIGNOFF FAIL on ir alone, 0.983% against 0.5%"
-signoff_first_pass,luteq,signoff,0.0,0,12.4,0,,,"whole sign-off on the partitions' views; ir fails at 20.3% against 2.5%; drc and lvs not finished when recorded"
+signoff_first_pass,luteq,signoff,0.0,0,12.4,0,,,"whole sign-off on the partitions' views; fails ir (20.3% against 2.5%) and levels; drc and lvs pass"
 own_checks_flow,luteq,own_checks,-2.3,-14.3,10.7,,,,"flat timing, clock tree, bank paths, SLVT, floorplan, reset and scan shift on layout_final; partition skew 74.1 ps"

@@ -9,7 +9,7 @@ Level             Verdict           Time (min) Setup SS / TT / FF (ps) Hold FF (
 ``luteq_eq_wide`` SIGNOFF PASS      36.5       +7.7 / +53.5 / +67.6    +10.5        +10.5              0.292%            30/30, 19/20
 ``luteq_eq_tall`` SIGNOFF PASS      31.1       +6.9 / +49.7 / +61.5    +12.3        +12.3              0.222%            28/30, 19/20
 ``luteq_upd``     SIGNOFF FAIL (ir) 42.5       +17.0 / +79.0 / +106.9  +12.0        +12.0              0.983%            29/30, 17/20
-``luteq``         FAIL (ir)         see below  0.0 / +83.7 / +125.3    +12.4        +12.4              20.3%             29/30, 20/20
+``luteq``         FAIL (ir, levels) see below  0.0 / +83.7 / +125.3    +12.4        +12.4              20.3%             29/30, 20/20
 ================= ================= ========== ======================= ============ ================== ================= ======================
 
 Hold is worst at the fast corner at every level, and the shift mode's hold equals the functional mode's there, because the worst hold endpoints are the same scan inputs in both modes. The shift mode's setup keeps over 4.6 ns at every corner.
@@ -55,7 +55,7 @@ The top
 
 The top is timed on its partitions' Liberty views. Its first whole run stopped early, with two failures of the project's own making: the parasitics check lost the coupling nodes of six scan-chain tail nets, which shared their names with the tail inverters (``pin scan_chain_1_tail:14 not found`` in the timing log), and the grid check found no supply source for VDD or VSS. The top's final stage now renames such nets, and ``scripts/bump_sources.py`` writes 90 feed points a net under the bumps into the configuration. A second run then failed structure on the 32 lockup latches and on ``config_out_data[26]``, and equiv on the 40 partition scan inputs that the chains reach through the lockup latches. Those are now listed with their reasons, and equiv holds the partitions' scan inputs at 0, since each partition proves equal to its RTL with scan_en at 0 and its scan inputs free. A run of equiv and rtl alone then passed both.
 
-The third run, on the same layout, passed every check that had finished but the static drop:
+The third run, on the same layout, took 128 minutes, most of them in DRC, and failed the static drop and the levels check, which fails because the update partition's own run fails:
 
 ::
 
@@ -73,7 +73,4 @@ The third run, on the same layout, passed every check that had finished but the 
 
 Its setup slack (0.0 ps at the slow corner) is a lockup latch that borrows time, and the figures in the table are the worst slacks of the run's own path reports. The lane draws 0.616 W (the power check counts each partition with its own run's figure), about 6.3 W/mm2 on the 313 um die. The drop is worst at the supply of ``u_eq2``, where the current of a whole equalizer reaches its M5 pins from the top's M6 straps. The mesh above (M8 and M9 at a 20 um pitch) and the path from it into the partitions have not yet been sized for that density, and the miss stands in ``signoff/pending``. The drop summed over the levels therefore misses the 3% per rail as well.
 
-Not run
--------
-
-The top's DRC and LVS had not finished when this record was written, so they are not reported here.
+DRC passed on 205 of the die's 1,024 windows, which the deck draws, with 133,235 markers in the 15 rules that stock blocks also break, which it does not judge. LVS passed, tracing the GDS's metal and vias to the cells' and partitions' pins. The own check of the drop summed over the levels (``make ir-sum``) reads 20.533% on VDD and 18.932% on VSS at ``u_eq2`` against 3% per rail.
