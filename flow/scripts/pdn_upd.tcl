@@ -7,8 +7,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
+# half the equalizers' strap pitch, since the banks' clock buffers and the
+# memories' single V4 cuts set the drop here
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 1.488 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.608 -spacing 0.096 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
