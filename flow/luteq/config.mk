@@ -29,9 +29,9 @@ export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/pnr/$
 # power and routing
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_pin_clearance.tcl
-export MESH_PITCH = 20
+export MESH_PITCH = 6
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre_top.tcl
-export BUMP_PITCH = 50
+export BUMP_PITCH = 35
 export BUMP_SIZE = 16
 export MAX_ROUTING_LAYER = M7
 

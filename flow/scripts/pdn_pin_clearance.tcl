@@ -29,7 +29,12 @@ foreach inst [$block getInsts] {
 set trimmed 0
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
+    # vias removed with a strap may still stand further on in the list
+    set removed [dict create]
     foreach shape [$swire getWires] {
+      if { [dict exists $removed $shape] } {
+        continue
+      }
       if { [$shape isVia] || [[$shape getTechLayer] getDirection] != "VERTICAL" } {
         continue
       }
@@ -47,9 +52,15 @@ foreach name {VDD VSS} {
           lassign [list $sy0 [expr {$y0 - $cut}]] keep0 keep1
         }
         foreach via [$swire getWires] {
-          if { [$via isVia] && [$via xMin] < $sx1 && [$via xMax] > $sx0 &&
+          # the strap's via stacks, with their M3 pads, are centred on it and
+          # a few times its width; a rail's via array runs the whole row
+          if { $via != $shape && [$via yMax] - [$via yMin] < $cut &&
+               ([$via xMin] + [$via xMax]) / 2 >= $sx0 &&
+               ([$via xMin] + [$via xMax]) / 2 <= $sx1 &&
+               [$via xMax] - [$via xMin] <= 4 * ($sx1 - $sx0) &&
                [$via yMax] > $sy0 && [$via yMin] < $sy1 &&
                ([$via yMax] <= $keep0 || [$via yMin] >= $keep1) } {
+            dict set removed $via 1
             odb::dbSBox_destroy $via
           }
         }

@@ -8,13 +8,18 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.7
+# at an offset of 1.5 um the router left 24 spacing faults at the pins along
+# the north equalizer's south edge, where a channel M5 strap ran on to a pair
+# 0.16 um short of the edge; at 0.7 um it left none
+add_pdn_stripe -grid core -layer M6 -width 0.416 -spacing 0.096 -pitch 2.7 -offset 0.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 2.7
 
 # supply mesh over the whole die, fed from the bumps on M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(MESH_PITCH) \
+# straps near the deck's 2 um width limit, with the 1 um spacing that it
+# asks of wide wires
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch $::env(MESH_PITCH) \
   -offset [expr {$::env(MESH_PITCH) / 4.0}]
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(MESH_PITCH) \
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch $::env(MESH_PITCH) \
   -offset [expr {$::env(MESH_PITCH) / 4.0}]
 
 # V6 and V8 arrays need wider cut pitches than pdngen chooses
