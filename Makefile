@@ -100,7 +100,7 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 .PHONY: handoff
 # the top's supply feed points under its bumps, from its routed DEF
 bump-sources: build/pnr/luteq/final.def
-	python3 scripts/bump_sources.py --def $< --config signoff/luteq.toml --die 313
+	python3 scripts/bump_sources.py --def $< --config signoff/luteq.toml --die 313 --pitch 35 --size 16
 
 handoff:
 	python3 scripts/handoff.py $(foreach level,$(PARTITIONS),--partition $(level)) $(PARTITIONS) luteq

@@ -50,16 +50,18 @@ def straps(def_path, layer):
 def feed_points(found, die, pitch, size, step, layer):
     points = {"VDD": [], "VSS": []}
     count = int(die // pitch)
+    # the array is centred on the die
+    margin = (die - count * pitch) / 2
     # a bump column sits over the VDD and VSS pair of straps nearest its grid line
     pairs = []
     for x, _, _ in found["VDD"]:
         partner = min(found["VSS"], key=lambda wire: abs(wire[0] - x))[0]
         pairs.append((x + partner) / 2)
     for column in range(count):
-        nominal = pitch / 2 + column * pitch
+        nominal = margin + pitch / 2 + column * pitch
         centre_x = min(pairs, key=lambda centre: abs(centre - nominal))
         for row in range(count):
-            centre_y = pitch / 2 + row * pitch
+            centre_y = margin + pitch / 2 + row * pitch
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             under = [wire for wire in found[net] if abs(wire[0] - centre_x) <= size / 2]
             if not under:
@@ -81,7 +83,7 @@ def main():
     parser.add_argument("--die", type=float, required=True, help="die side in um")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--size", type=float, default=16.0)
-    parser.add_argument("--step", type=float, default=4.0)
+    parser.add_argument("--step", type=float, default=2.0)
     parser.add_argument("--layer", default="M9")
     args = parser.parse_args()
 
