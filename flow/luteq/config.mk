@@ -34,6 +34,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre_top.tcl
 export BUMP_PITCH = 35
 export BUMP_SIZE = 16
 export MAX_ROUTING_LAYER = M7
+# sign-off read 7.5 ps less setup than the flow on the configuration inputs,
+# whose budget it takes from another register near the mean arrival
+export ROUTED_SETUP_MARGIN = 12
 
 # clock tree: the partitions' pins are balanced against the insertion
 # delays of their timing views, within the skew target across the hierarchy
