@@ -577,7 +577,7 @@ def main():
         if args.level not in modules or (stitched and args.level not in stitched):
             raise NetlistError(f"no module {args.level} in the netlist")
     except (NetlistError, OSError) as error:
-        print(f"scan shift {args.level}: FAIL, {error}")
+        print(f"FAIL  scan shift {args.level}: {error}")
         return 1
     top = modules[args.level]
     chains = [Tracer(modules).walk(top, index) for index in range(CHAINS)]
@@ -605,7 +605,9 @@ def main():
     verdict = "PASS" if not failures else "FAIL"
     summary = table + failures + [
         f"trace {traced - started:.1f} s, build and simulation {simulated - traced:.1f} s",
-        f"scan shift {args.level}: {verdict}",
+        f"{verdict}  scan shift {args.level}: {len(chains)} chains of "
+        f"{min(len(chain.flops) for chain in chains)} to {max(len(chain.flops) for chain in chains)} flops, "
+        f"flush and a random pattern",
     ]
     (build / "results.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
