@@ -60,7 +60,8 @@
       "+test=tap_change",
       "+test=reset_traffic",
       "+test=config_stall",
-      "+test=tap_codes"
+      "+test=tap_codes",
+      "+test=tap_offset"
     ]
   },
   "spec": "doc/interface.rst",

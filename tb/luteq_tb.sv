@@ -53,6 +53,15 @@ module luteq_tb;
   localparam int CODES = 8;
   localparam int TAP_CODE [CODES] = '{-128, 127, 22, 35, 73, -75, -37, -20};
 
+  // tap sets whose negative digits leave bit 8 of the tap offset low, unlike every code set above,
+  // with a first tap of 32 or 40 and a small negative second one, so the low carries into column 9
+  // meet a clear offset bit and a wrong one moves y by 8 at a slicer threshold
+  localparam int OFFSET_SETS = 2;
+  localparam int OFFSET_SET [OFFSET_SETS][MAX_TAPS] = '{
+    '{32, -6, 48, -12, 6, 0, -4, 2, 0},
+    '{40, -10, 56, -16, 8, -6, 4, -2, 1}
+  };
+
   // ports
 
   logic         clk = 1'b0;
@@ -1887,6 +1896,42 @@ module luteq_tb;
     end
   endtask
 
+  function automatic int tap_offset_of(int taps [MAX_TAPS]);
+    int offset;
+    offset = 32;
+    for (int k = 0; k < TAPS; k++) begin
+      for (int digit = 0; digit < 4; digit++) begin
+        if (triplet(taps[k], digit) inside {4, 5, 6}) offset += 1 << (2 * digit);
+      end
+    end
+    return offset;
+  endfunction
+
+  task automatic test_tap_offset();
+    int judged;
+
+    data_kind = DATA_RANDOM;
+    idle_noise = 1'b1;
+    send_write_step(15);
+    wait_quiet();
+
+    for (int set = 0; set < OFFSET_SETS; set++) begin
+      if ((tap_offset_of(OFFSET_SET[set]) & 256) != 0)
+        fail($sformatf("offset set %0d gives a tap offset of %0d", set, tap_offset_of(OFFSET_SET[set])));
+      traffic = TRAFFIC_OFF;
+      for (int k = 0; k < TAPS; k++) send_write_tap(k, OFFSET_SET[set][k]);
+      send_apply();
+      wait_quiet();
+
+      traffic = TRAFFIC_RANDOM;
+      judged = symbols_judged;
+      run(300);
+      if (symbols_judged - judged < 200 * SYMBOLS)
+        fail($sformatf("only %0d symbols judged with offset set %0d", symbols_judged - judged, set));
+    end
+    traffic = TRAFFIC_OFF;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1919,6 +1964,7 @@ module luteq_tb;
       "reset_traffic": cycle_limit = 9000;
       "config_stall": cycle_limit = 8000;
       "tap_codes": cycle_limit = 60000;
+      "tap_offset": cycle_limit = 4000;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -1938,6 +1984,7 @@ module luteq_tb;
       "tap_change": test_tap_change();
       "reset_traffic": test_reset_traffic();
       "tap_codes": test_tap_codes();
+      "tap_offset": test_tap_offset();
       default: test_config_stall();
     endcase
     run(20);
