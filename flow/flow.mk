@@ -59,6 +59,9 @@ PNR_PARTITIONS = luteq_eq_wide luteq_eq_tall luteq_upd
 PNR_INPUTS_luteq = $(foreach block,$(PNR_PARTITIONS),build/pnr/$(block)/$(block).lef \
   $(foreach corner,$(PNR_VIEW_CORNERS),build/pnr/$(block)/$(block)_$(corner).lib))
 
+# the partitions' streams that the top merges, with their via cells renamed
+PNR_GDS_INPUTS_luteq = $(foreach block,$(PNR_PARTITIONS),build/pnr/$(block)/$(block)_in_top.gds)
+
 # the router's repair commands that a stage's scripts source
 PNR_STAGE_HOOKS_4_1_cts = clock_tree_repair.tcl
 PNR_STAGE_HOOKS_5_2_route = routed_repair.tcl
@@ -96,7 +99,7 @@ $(call pnr_results,$(1))/6_final.odb: $(call pnr_results,$(1))/5_route.odb \
     $(addprefix flow/scripts/,$(PNR_FINAL_SCRIPTS_$(1)))
 	$$(call pnr_make,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb
+$(call pnr_results,$(1))/6_final.gds: $(call pnr_results,$(1))/6_final.odb $(PNR_GDS_INPUTS_$(1))
 	$$(call pnr_make,$(1)) do-gds
 
 $(call pnr_dir,$(1))/final.def $(call pnr_dir,$(1))/final.odb: $(call pnr_results,$(1))/6_final.odb
@@ -104,6 +107,9 @@ $(call pnr_dir,$(1))/final.def $(call pnr_dir,$(1))/final.odb: $(call pnr_result
 
 $(call pnr_dir,$(1))/final.gds: $(call pnr_results,$(1))/6_final.gds
 	cp $$< $$@
+
+$(call pnr_dir,$(1))/$(1)_in_top.gds: $(call pnr_dir,$(1))/final.gds scripts/prefix_gds_vias.py
+	klayout -zz -r scripts/prefix_gds_vias.py -rd input=$$< -rd output=$$@ -rd prefix=$(1)_
 
 $(call pnr_dir,$(1))/final.png: $(call pnr_dir,$(1))/final.def flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen $$(call pnr_make,$(1)) run OPENROAD_EXE=$(PICTURE_EXE) \

@@ -24,7 +24,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(cal
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_fast.lib))
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_typical.lib))
 export PARTITION_SUPPLY_LAYER = luteq_eq_wide M5 luteq_eq_tall M5 luteq_upd M6
-export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/pnr/$(block)/final.gds)
+export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/pnr/$(block)/$(block)_in_top.gds)
 
 # power and routing
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
