@@ -45,3 +45,26 @@ Not run
 -------
 
 The drop summed over the levels needs the sign-off reports of every level and is given in the record First sign-off of every level. The floorplan check read the placed DEFs; the utilization miss is listed in ``signoff/pending``.
+
+Run on the reinforced grids
+---------------------------
+
+The same checks on the flow's final results of run ``grid_reinforced`` (run ``own_checks_grid``, about 5 minutes), after the partitions' and the top's grids changed and the top's routed repair aimed 12 ps above zero:
+
+================ ====== ============================================================================================
+Check            Result Figures (ps unless noted)
+================ ====== ============================================================================================
+flat timing      fail   func SS setup -12.8 (configuration outputs), hold -3.2 (from ``config_out_ready``); every
+                        crossing met, worst crossing hold +36.4 at FF; ports with the neighbours 80 ps off: setup
+                        -92.8, hold -83.2
+clock tree       fail   insertion 572.0 (SS) and 344.7 (FF); skew across the hierarchy 95.7 and 76.2; skew within
+                        ``luteq_eq_wide`` 80.2 and ``luteq_eq_tall`` 78.0 (SS), 61.6 (tall, FF); UPD 30.8
+bank paths       pass   farthest bank setup +25.2, +9.6, +12.4 and +27.1 at SS for EQ0 to EQ3
+SLVT share       pass   11.74% of 151,344 cells (top 8.7%, tall 9.2%, wide 10.3%, update 18.4%)
+IR sum           pass   2.409% on VDD at ``u_eq0`` and 2.137% on VSS at ``u_eq2`` (limit 3% per rail)
+floorplan        fail   starting utilization 40.7% (tall) and 41.0% (wide) against 63%; UPD 57.9%
+reset            pass   no control output unknown after reset, at every level
+scan shift       pass   8 chains at every level, flush and a random pattern; 2,643 to 2,649 flops a chain at the top
+================ ====== ============================================================================================
+
+The flat misses at the slow corner sit on the top's configuration ports (budgets from the mean over every level's registers, where the top's sign-off reads +56.2 ps at ``config_out_data[28]`` and +20.4 ps of hold from ``config_out_ready``), at ``scan_out[1]`` (-4.1 ps), and on two paths inside ``luteq_upd`` into ``u_registers.dropped`` (-4.9 and -4.4 ps), which the partition's own sign-off passes with +15.3 ps over the level. The machine's notes give 4 to 6 ps as the usual gap between a block alone and flat. The trunk now takes 318.2 ps to the partition pins against the plan's 280 ps, and the tall trees up to 336.6 ps against 320 ps, while insertion keeps 78 ps of the 650 ps. Until this run the scan shift check printed its verdict after the level's name, which the summary does not read, so a first try of this run reported it as giving no verdict.

@@ -60,3 +60,8 @@ signoff_first_pass,luteq_eq_tall,signoff,6.9,0,12.3,0,0,3508,"whole sign-off; SI
 signoff_first_pass,luteq_upd,signoff,17.0,0,12.0,0,0,5052,"whole sign-off; SIGNOFF FAIL on ir alone, 0.983% against 0.5%"
 signoff_first_pass,luteq,signoff,0.0,0,12.4,0,,,"whole sign-off on the partitions' views; fails ir (20.3% against 2.5%) and levels; drc and lvs pass"
 own_checks_flow,luteq,own_checks,-2.3,-14.3,10.7,,,,"flat timing, clock tree, bank paths, SLVT, floorplan, reset and scan shift on layout_final; partition skew 74.1 ps"
+grid_reinforced,luteq_eq_wide,signoff,11.9,0,9.7,0,0,3562,"whole sign-off after the grid change; SIGNOFF PASS; drop 0.189%"
+grid_reinforced,luteq_eq_tall,signoff,1.7,0,8.7,0,0,3549,"whole sign-off after the grid change; SIGNOFF PASS; drop 0.189%"
+grid_reinforced,luteq_upd,signoff,15.3,0,8.0,0,0,5007,"whole sign-off after the grid change; SIGNOFF PASS; drop 0.296%"
+grid_reinforced,luteq,signoff,0.0,0,9.9,0,,,"second whole sign-off on the partitions' views; fails drc alone (806 markers of M4.W.3 and M4.S.2 in partition vias); ir 2.22%, lvs and levels pass"
+own_checks_grid,luteq,own_checks,-12.8,-43.6,-3.2,,,,"flat timing, clock tree, bank paths, SLVT, IR sum 2.409%, floorplan, reset and scan shift on grid_reinforced; partition skew 80.2 ps"
