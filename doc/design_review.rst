@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work began, by work
      - A mesh fed at one point per bump is expected to drop about 2.7% at a density like this one (the SRAMs and clock alone give about 1.3 W/mm2), against a first top share of 2.25% (estimates).
      - medium
      - Feed along the M9 strap segments under each bump, set the mesh pitch from a first IR run, and share the 3% as 2.5% for the top and 0.5% for each partition.
-     - sign-off ir at every level (first whole sign-off): the equalizers pass at 0.292% and 0.222%, while ``luteq_upd`` (0.983%) and the top (20.3% at 0.616 W from bumps on a 50 um grid) miss their shares and are listed, so the 3% per rail summed over the levels is not met
+     - sign-off ir at every level: the first whole sign-off read 20.3% at the top and 0.983% at ``luteq_upd``, at 0.616 W from bumps on a 50 um grid, and the grids were then sized from it (record Supply grids sized from the first drop run); on the new layouts the equalizers read 0.189%, ``luteq_upd`` 0.296% and the top 2.22% (run ``grid_reinforced``), and the own sum over the levels 2.409% on VDD and 2.137% on VSS against 3% per rail (run ``own_checks_grid``)
    * - S1
      - Adaptation on a stale correction diverges. The entry integrated the error measured after a correction that lags it by up to a refresh pass, so at large steps the loop overshoots and diverges.
      - high

@@ -116,7 +116,9 @@ The Makefile builds the views from the routed databases of the four levels.
 The following are estimates:
 
 - every figure that rests on the SRAM timing views, which are typical only and carry a 10% derate (internal paths through the table copies and master banks, not the lane's port timing),
-- the SRAM power of 1.1 mW for each ``fakeregfile_128x64`` and 0.7 mW for each ``fakeregfile_64x64``, and every IR drop figure that uses it,
+- the SRAM power of 1.1 mW for each ``fakeregfile_128x64`` and 0.7 mW for each ``fakeregfile_64x64``, and every IR drop figure that uses it; sign-off adds these figures to the register files' own Liberty power of 7.73 mW, so the drop figures and the lane's 0.6 W rest on 8.4 to 8.8 mW a memory,
 - the clock insertion until the first clock tree of each level, and the cell counts and utilization until synthesis.
 
-None of the views has been built yet. Until the lane signs off, views are handed over from the best routed database and marked as not signed off.
+``make handoff`` collects the views from the routed databases and the sign-off runs. Until the lane signs off, they are handed over marked as not signed off.
+
+The lane's supply straps are the M9 straps of its mesh, 1.8 um wide at a 6 um pitch, VDD and VSS alternating. Its drop figures assume bumps of 16 um on a 35 um grid centred on the die, VDD and VSS alternating like a chessboard, each bump over the pair of M9 straps nearest its grid line and feeding the straps of its own net under its pad. A coarser bump grid raises the drop at the partitions.

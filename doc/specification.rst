@@ -343,6 +343,20 @@ The top's mesh runs M8 horizontal and M9 vertical straps over the whole die for 
 
 Static IR drop is at most 3% per rail. The drops of the levels add, so the limit is shared as 2.5% for the top and 0.5% for each partition. IR analysis takes 1.1 mW for each ``fakeregfile_128x64`` and 0.7 mW for each ``fakeregfile_64x64``, both estimates. That is 11 mW for each EQ, 11.2 mW for UPD and 55.2 mW for the lane, about 0.58 W/mm2 over the die from the SRAMs, and about 1.3 W/mm2 with the clock network (estimate). The mesh pitch is therefore set from a first IR run rather than from a default.
 
+The first run drew 0.616 W, about 6.3 W/mm2, because sign-off adds the estimates to the register files' own Liberty power (7.73 mW each), so the memories draw about 80% of each partition's power. The grids are sized to that figure:
+
+===================== ================================================ ==============================
+Level                 Straps (width at pitch, per VDD and VSS pair)    Feed
+===================== ================================================ ==============================
+``luteq_eq_*``        M5 0.408 um at 2.976 um (supply pins)            top's M6 straps over the pins
+``luteq_upd``         M5 0.216 um at 1.488 um, M6 0.608 um at 2.7 um   top's M7 straps over the pins
+``luteq``             M5 0.12 um at 2.976 um in the channels,          bumps
+                      M6 0.416 um and M7 0.544 um at 2.7 um,
+                      M8 and M9 1.8 um at 6 um
+===================== ================================================ ==============================
+
+The bumps stand on a 35 um grid centred on the die, VDD and VSS alternating, so that each rail's bumps are 49.5 um apart (64 bumps). Each 16 um pad feeds the two or three M9 straps of its net that pass under it, at points 2 um apart. M8 and M9 straps stay below the deck's 2 um width limit and keep the 1 um spacing that it asks of wide wires.
+
 Test
 ----
 
