@@ -55,3 +55,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 40.0
+
+# outline at the starting utilization: equalizers 63%, update partition 56%
+[[goal]]
+figure = "die_area_um2"
+max = 72000.0
