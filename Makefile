@@ -99,8 +99,10 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 # hand-off views of every level, from the flow and the sign-off runs
 .PHONY: handoff
 # the top's supply feed points under its bumps, from its routed DEF
+TOP_BUMP_PITCH = $(shell sed -n 's/^export BUMP_PITCH = //p' flow/luteq/config.mk)
+TOP_BUMP_SIZE = $(shell sed -n 's/^export BUMP_SIZE = //p' flow/luteq/config.mk)
 bump-sources: build/pnr/luteq/final.def
-	python3 scripts/bump_sources.py --def $< --config signoff/luteq.toml --die 313 --pitch 35 --size 16
+	python3 scripts/bump_sources.py --def $< --config signoff/luteq.toml --pitch $(TOP_BUMP_PITCH) --size $(TOP_BUMP_SIZE)
 
 handoff:
 	python3 scripts/handoff.py $(foreach level,$(PARTITIONS),--partition $(level)) $(PARTITIONS) luteq

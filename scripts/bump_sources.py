@@ -18,6 +18,19 @@ def fail(message):
     sys.exit(f"bump_sources: {message}")
 
 
+def die_side(def_path):
+    """Side of the square die of a DEF, in um."""
+    text = Path(def_path).read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    area = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M)
+    if not units or not area:
+        fail(f"{def_path}: no UNITS or rectangular DIEAREA")
+    x1, y1, x2, y2 = (int(value) for value in area.groups())
+    if x2 - x1 != y2 - y1:
+        fail(f"{def_path}: the die is not square")
+    return (x2 - x1) / float(units.group(1))
+
+
 def straps(def_path, layer):
     """x centre (um) and y extent of every vertical stripe of VDD and VSS on the layer."""
     text = Path(def_path).read_text()
@@ -80,14 +93,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--die", type=float, required=True, help="die side in um")
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--size", type=float, default=16.0)
     parser.add_argument("--step", type=float, default=2.0)
     parser.add_argument("--layer", default="M9")
     args = parser.parse_args()
 
-    points = feed_points(straps(args.def_path, args.layer), args.die, args.pitch, args.size, args.step, args.layer)
+    points = feed_points(straps(args.def_path, args.layer), die_side(args.def_path), args.pitch, args.size, args.step, args.layer)
     lines = [BEGIN]
     for net in ("VDD", "VSS"):
         entries = ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points[net])
