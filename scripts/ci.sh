@@ -36,21 +36,22 @@ step file_lists make check-files
 step model_tests make model-test
 step update_latency make latency
 
-# testbench and mutants of every level, side by side
+# synthesis of every level, side by side
 for level in $levels; do
-  step "function_$level" bash -c "signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 3 --out $log_dir/signoff-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'" &
+  step "synthesis_$level" make "synth-$level" &
 done
 wait
 
-# synthesis and equivalence
-for level in $levels; do
-  step "synthesis_$level" make "synth-$level"
-done
-for level in $levels; do
-  step "equivalence_$level" make "equiv-$level"
-done
+# testbench and mutants of every level side by side, while the layouts run
+function_checks() {
+  for level in $levels; do
+    step "function_$level" bash -c "signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 2 --out $log_dir/signoff-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'" &
+  done
+  wait
+}
 
-# layout, the partitions side by side, then the top on their routed abstracts
+# layout, the partitions side by side, then the top on their routed abstracts,
+# with the thread counts of the signed-off runs so that the layouts repeat
 layout() {
   local level=$1
   local cores=$2
@@ -59,13 +60,32 @@ layout() {
   step "early_$level" bash -c "signoff run signoff/$level.toml --early build/pnr/$level/3_place.def --out $log_dir/early-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'"
   step "routing_$level" make "final-$level" PNR_CORES=$cores
   step "gates_$level" make "gates-$level" GATES_DIR=$log_dir/gates
+}
+
+# equivalence of each level's netlist and routed netlist with its RTL
+equivalence() {
+  local level=$1
+  step "equivalence_$level" make "equiv-$level" THREADS=2
   step "equivalence_final_$level" make "equiv-final-$level" THREADS=2
 }
-for level in $partitions; do
-  layout "$level" 4 &
-done
+
+layouts() {
+  for level in $partitions; do
+    layout "$level" 4 &
+  done
+  wait
+  for level in $partitions; do
+    equivalence "$level" &
+  done
+  layout luteq 8
+  equivalence luteq
+  wait
+}
+
+function_checks > "$log_dir/function.out" 2>&1 &
+layouts
 wait
-layout luteq 8
+cat "$log_dir/function.out"
 
 # figures the routing gates read
 echo
