@@ -17,6 +17,8 @@ MATCHES_NOTHING = re.compile(r"not found|no valid objects")
 EMPTY_LISTS = {"471", "473"}
 UNCONSTRAINED = re.compile(r"There (?:are|is) (\d+) unconstrained endpoints?\.")
 SLACK = re.compile(r"^worst slack (max|min) (-?[0-9.]+)$", re.M)
+MODE = re.compile(r"^mode (\S+)$", re.M)
+REPORT_MODES = ["func", "shift"]
 SESSION_FIGURES = {
     "macro": ["macros", "macro_grid_um", "macro_faults"],
     "placement": ["placement_faults"],
@@ -188,22 +190,38 @@ def main():
             problems.append(f"{violations} violations: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
         gates.judge("router_drc", f"violations={violations}", problems)
 
-    # setup and hold at the flow's final reports
+    # setup and hold at the flow's final reports, in each sign-off mode
     shown, problems = [], []
     for corner in ["slow", "fast"]:
         report = logs / f"report_final_{corner}.log"
         if not report.exists():
             problems.append(f"no {report}")
             continue
-        found = dict(SLACK.findall(report.read_text(errors="replace")))
-        for check, name in [("max", "setup"), ("min", "hold")]:
-            if check not in found:
-                problems.append(f"no {name} slack in {report.name}")
+        text = report.read_text(errors="replace")
+        marks = list(MODE.finditer(text))
+        sections = {}
+        for index, mark in enumerate(marks):
+            end = marks[index + 1].start() if index + 1 < len(marks) else len(text)
+            if mark.group(1) in sections:
+                problems.append(f"mode {mark.group(1)} twice in {report.name}")
+            sections[mark.group(1)] = text[mark.end():end]
+        for mode in REPORT_MODES:
+            if mode not in sections:
+                problems.append(f"no mode {mode} in {report.name}")
                 continue
-            slack = float(found[check])
-            shown.append(f"{corner}_{name}={slack:+.1f}ps")
-            if slack < 0:
-                problems.append(f"{name} slack {slack:+.1f} ps at the {corner} corner")
+            found = {}
+            for check, value in SLACK.findall(sections[mode]):
+                if check in found:
+                    problems.append(f"two worst {check} slacks in mode {mode} of {report.name}")
+                found[check] = value
+            for check, name in [("max", "setup"), ("min", "hold")]:
+                if check not in found:
+                    problems.append(f"no {name} slack in mode {mode} of {report.name}")
+                    continue
+                slack = float(found[check])
+                shown.append(f"{mode}_{corner}_{name}={slack:+.1f}ps")
+                if slack < 0:
+                    problems.append(f"{name} slack {slack:+.1f} ps at the {corner} corner in mode {mode}")
     gates.judge("slack", " ".join(shown), problems)
 
     # logs and reports of the run that wrote the database, not of one under way or an older one
