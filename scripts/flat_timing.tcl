@@ -21,6 +21,18 @@ read_constraints $::env(SDC) $ideal
 # until they are read again
 read_parasitics $views [lindex $levels 0] $partitions $corner $estimate
 
+# Port budgets count from the mean clock arrival at the lane's port registers, which are the top's
+# own, as the top's sign-off reads them with its partitions as macros. Each delay is set again as
+# sign-off counts it, from its reference register's arrival.
+if {!$ideal} {
+  source [file join [file dirname [info script]] port_reference.tcl]
+  set port_registers [lsearch -all -inline -not [lmap pin [all_registers -clock_pins] { get_full_name $pin }] */*/*]
+  lassign [port_reference::choose clk [get_pins $port_registers]] reference early late mean sinks
+  set port_delays [port_reference::apply $port_delays $early $late]
+  say [format "port reference %s, early %.1f late %.1f, mean of %d port registers %.1f" \
+    $reference $early $late $sinks $mean]
+}
+
 # crossings count with the common clock path's pessimism removed
 set sta_crpr_enabled 1
 

@@ -32,7 +32,8 @@ proc port_reference::fall_midpoint {clock pin} {
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
     return ""
   }
-  set fall [lindex [get_property [get_clocks $clock] waveform] 1]
+  # the router's clocks have no waveform property, and every clock here falls at half its period
+  set fall [expr {[get_property [get_clocks $clock] period] / 2}]
   expr {($early + $late) / 2 - $fall}
 }
 
@@ -85,12 +86,14 @@ proc port_reference::choose {clock pins} {
   list $name $early $late $mean [llength $midpoints]
 }
 
-# every recorded port delay with a reference pin, set again against the edge of its clock
+# every recorded port delay with a reference pin, set again against the edge of its clock;
+# returns the calls as they now stand
 proc port_reference::apply {calls early late} {
-  set count 0
+  set result {}
   foreach call $calls {
     lassign $call command words
     if {"-reference_pin" ni $words} {
+      lappend result $call
       continue
     }
     set clock ""
@@ -122,8 +125,8 @@ proc port_reference::apply {calls early late} {
       set arrival [expr {$side eq "max" ? $late : $early}]
       set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
       $command -clock $clock -$side $value $objects
-      incr count
+      lappend result [list $command [list -clock $clock -$side $value $objects]]
     }
   }
-  return $count
+  return $result
 }

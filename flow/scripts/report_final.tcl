@@ -36,7 +36,7 @@ set_propagated_clock [all_clocks]
 
 # port budgets from sign-off's reference register, counted as sign-off counts them
 lassign [port_reference::choose clk [all_registers -clock_pins]] reference early late mean sinks
-set moved [port_reference::apply $port_delays $early $late]
+set moved [llength [port_reference::apply $port_delays $early $late]]
 puts [format "port reference %s, early %.1f late %.1f, mean of %d sinks %.1f, %d port delays set again" \
   $reference $early $late $sinks $mean $moved]
 
