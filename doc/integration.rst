@@ -13,7 +13,7 @@ Insertion from the ``clk`` pin to any flop or SRAM is at most 650 ps, planned as
 Port timing
 -----------
 
-Port delays count from the mean clock arrival at the lane's port registers. The neighbours must clock their port registers within plus or minus 80 ps of that arrival. That range is the 120 ps limit on skew across the hierarchy less 40 ps, the spread of the lane's own port registers about their mean at the 80 ps skew target. Setup and hold over that range are checked by the flat timing run of the lane with its neighbours' clock arrival at both ends of the range (``make flat-timing``). The routed lane does not yet hold the range: its ports miss setup by up to 82.3 ps and hold by up to 53.5 ps there, and keep at least 26.5 ps of hold at the mean arrival itself (run ``own_checks_flow``). Until that is closed, the neighbours' port registers must be clocked at the lane's mean arrival.
+Port delays count from the mean clock arrival at the lane's port registers. The neighbours must clock their port registers within 6 ps before and 5 ps after that arrival. The range is derived from the port budgets in Design specification, section Timing budgets, and is checked by the flat timing run of the lane (``make flat-timing``).
 
 =========================================== ========= ================= =========== =======
 Ports                                       Direction Maximum delay     Minimum     Edge

@@ -304,7 +304,20 @@ boundary decisions  50% (355 ps) 30% (213 ps) 20% (142 ps)
 
 Each side's share holds its own 21 ps of setup uncertainty. The top's 213 ps holds the wire, the 80 ps skew target and the OCV of the clock paths that the two sides do not share, about 45 ps (5% late on one side and 5% early on the other, over roughly 450 ps of unshared clock path). That leaves 88 ps of wire and repeaters at the skew target and 48 ps at the 120 ps limit. A 20% share for the top would have left 9 ps at the target. In each partition's constraints a registered port has an external delay of 65% (461 ps), a boundary input 80% (567 ps) and a boundary output 50% (355 ps).
 
-The top's port delays are fixed targets of the lane. They count from the mean clock arrival at the lane's port registers.
+The top's port delays are fixed targets of the lane. They count from the mean clock arrival at the lane's port registers. The reference is the port register whose clock arrival, midway between early and late, lies nearest that mean at the corner being timed. A maximum delay counts from its late arrival and a minimum delay from its early one, with no credit for a common clock path.
+
+A neighbour whose port registers are clocked later than the reference by L moves every input's data later and every output's capture later, so input setup and output hold each lose L. A neighbour clocked earlier by E costs input hold and output setup E. The range that the ports meet is therefore bounded by the port slacks at the reference. The table gives the least slack of each kind from the top's sign-off (run grid_reinforced) and from flat timing (run port_reference), mode func. Shift mode has the same hold slacks and over 4.5 ns of setup.
+
+================================== =========== ======= =========== =======
+Port slack (ps)                    SS sign-off SS flat FF sign-off FF flat
+================================== =========== ======= =========== =======
+input setup (``config_in_data``)   +5.3        +11.6   +124.7      +129.2
+output hold                        +134.0      +138.4  +60.2       +65.3
+input hold (``config_out_ready``)  +18.2       +17.1   +9.9        +6.9
+output setup (``config_out_data``) +56.2       +54.2   +170.0      +175.5
+================================== =========== ======= =========== =======
+
+The least of input setup and output hold bounds L at 5 ps, set by ``config_in_data`` at SS. The least of input hold and output setup bounds E at 6 ps, set by ``config_out_ready`` at FF. The ports therefore meet a neighbour clock arrival from 6 ps before to 5 ps after the reference.
 
 .. list-table::
    :header-rows: 1
