@@ -56,28 +56,6 @@ module latency_tb;
   logic [BANKS-1:0][5:0]                        write_address;
   logic [BANKS-1:0][63:0]                       write_data;
 
-  assign port_valid[0] = dut.u_eq0.update_valid;
-  assign port_valid[1] = dut.u_eq1.update_valid;
-  assign port_valid[2] = dut.u_eq2.update_valid;
-  assign port_valid[3] = dut.u_eq3.update_valid;
-  assign port_pattern[0] = dut.u_eq0.update_pattern;
-  assign port_pattern[1] = dut.u_eq1.update_pattern;
-  assign port_pattern[2] = dut.u_eq2.update_pattern;
-  assign port_pattern[3] = dut.u_eq3.update_pattern;
-  assign port_error[0] = dut.u_eq0.update_error;
-  assign port_error[1] = dut.u_eq1.update_error;
-  assign port_error[2] = dut.u_eq2.update_error;
-  assign port_error[3] = dut.u_eq3.update_error;
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign bank_request[b] = dut.u_upd.g_bank[b].u_arbiter.request;
-    assign bank_taken[b] = dut.u_upd.g_bank[b].u_arbiter.update_taken;
-    assign bank_grant[b] = dut.u_upd.g_bank[b].u_arbiter.grant;
-    assign write_enable[b] = dut.u_upd.g_bank[b].u_bank.u_ram.u_macro.wen_in;
-    assign write_address[b] = dut.u_upd.g_bank[b].u_bank.u_ram.u_macro.waddr_in;
-    assign write_data[b] = dut.u_upd.g_bank[b].u_bank.u_ram.u_macro.wdata_in;
-  end
-
   latency_monitor u_monitor (
     .clk           (clk),
     .done          (done),
@@ -106,6 +84,7 @@ module latency_tb;
   // frames as decision codes, with the idle cycles that follow each
   int decisions [$];
   int gaps [$];
+  int frames_presented = 0;
   int frames_light = 0;
   int frames_contention = 0;
   int frames_mixed = 0;
@@ -126,10 +105,10 @@ module latency_tb;
   // Symbol m targets bank {t(m+1), t(m+2)}. A light frame holds c at every position but first+2 and
   // first+3, which hold h and l, so banks {c,h}, {h,l} and {l,c} each get a single request, all from
   // EQ q, and the other 37 symbols share bank {c,c}.
-  function automatic void add_light_frames();
+  function automatic void add_light_frames(int backgrounds);
     int frame [SYMBOLS];
     int first;
-    for (int c = 0; c < 4; c++) begin
+    for (int c = 0; c < backgrounds; c++) begin
       for (int q = 0; q < EQS; q++) begin
         for (int h = 0; h < 4; h++) begin
           for (int l = 0; l < 4; l++) begin
@@ -178,13 +157,24 @@ module latency_tb;
   initial begin
     int frame_count;
     int presented;
+    string traffic;
 
-    // no_traffic leaves the monitors with nothing to see, which must fail
-    if (!$test$plusargs("no_traffic")) begin
-      add_light_frames();
+    // +traffic=none leaves the monitors with nothing to see, which must fail
+    // Light frames on two background codes reach every (EQ, bank) pair, which keeps +traffic=pairs
+    // short enough for the routed netlists. With one code, the refresh took the only request of
+    // two pairs.
+    if (!$value$plusargs("traffic=%s", traffic)) traffic = "full";
+    if (traffic == "full") begin
+      add_light_frames(4);
       add_contention_frames();
       add_mixed_frames(MIXED_FRAMES, 1'b1);
       add_mixed_frames(FLUSH_FRAMES, 1'b0);
+    end else if (traffic == "pairs") begin
+      add_light_frames(2);
+      add_mixed_frames(FLUSH_FRAMES, 1'b0);
+    end else if (traffic != "none") begin
+      $display("latency: FAIL, unknown traffic %s", traffic);
+      $fatal(1, "traffic");
     end
     frame_count = gaps.size();
     $display("frames: %0d light, %0d contention, %0d mixed, %0d flush",
@@ -206,11 +196,15 @@ module latency_tb;
       sample_valid = 1'b0;
       repeat (gaps[f]) @(negedge clk);
       presented++;
+      frames_presented = presented;
     end
     $display("%0d frames presented by cycle %0d", presented, cycles);
 
     repeat (DRAIN_CYCLES) @(negedge clk);
     done = 1'b1;
   end
+
+  // RTL or netlist probes, from the include path
+  `include "latency_probes.svh"
 
 endmodule
