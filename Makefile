@@ -104,8 +104,14 @@ TOP_BUMP_SIZE = $(shell sed -n 's/^export BUMP_SIZE = //p' flow/luteq/config.mk)
 bump-sources: build/pnr/luteq/final.def
 	python3 scripts/bump_sources.py --def $< --config signoff/luteq.toml --pitch $(TOP_BUMP_PITCH) --size $(TOP_BUMP_SIZE)
 
+# the layouts and sign-off runs are read from these folders, and nothing is written there
+HANDOFF_LAYOUTS ?= build/pnr
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_DIR     ?= build/handoff
+
 handoff:
-	python3 scripts/handoff.py $(foreach level,$(PARTITIONS),--partition $(level)) $(PARTITIONS) luteq
+	python3 scripts/handoff.py --layouts $(HANDOFF_LAYOUTS) --signoff $(HANDOFF_SIGNOFF) --out $(HANDOFF_DIR) \
+	  $(foreach level,$(PARTITIONS),--partition $(level)) luteq
 
 # wrappers and models alone
 lint:
