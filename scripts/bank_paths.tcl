@@ -78,6 +78,94 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# the top's routed nets: their wiring by name, and the net on each partition pin
+proc def_nets {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> units]} {
+    error "$path has no units"
+  }
+  set begin [string first "\nNETS " $text]
+  set end [string first "\nEND NETS" $text $begin]
+  if {$begin < 0 || $end < 0} {
+    error "$path has no NETS section"
+  }
+  set nets [dict create units $units wiring {} pins {}]
+  foreach statement [split [string range $text [string first ";" $text $begin]+1 $end] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+      continue
+    }
+    set name [string map {\\ ""} $name]
+    set split [string first "+" $statement]
+    set head [expr {$split < 0 ? $statement : [string range $statement 0 $split-1]}]
+    foreach {- instance pin} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $head] {
+      dict set nets pins [string map {\\ ""} "$instance $pin"] $name
+    }
+    if {$split >= 0} {
+      dict set nets wiring $name [string range $statement $split end]
+    }
+  }
+  return $nets
+}
+
+# routed length of a net in um, over its wire segments; vias and patches add none
+proc wire_length {nets name} {
+  if {![dict exists $nets wiring $name]} {
+    return 0.0
+  }
+  set total 0
+  regsub -all {\m(ROUTED|NEW)\M} [dict get $nets wiring $name] "\x01" wiring
+  foreach segment [lrange [split $wiring "\x01"] 1 end] {
+    set last {}
+    foreach {- x y} [regexp -all -inline {\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)} $segment] {
+      if {[llength $last]} {
+        if {$x eq "*"} { set x [lindex $last 0] }
+        if {$y eq "*"} { set y [lindex $last 1] }
+        incr total [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+      }
+      set last [list $x $y]
+    }
+  }
+  expr {double($total) / [dict get $nets units]}
+}
+
+# top-level nets of a timing path: those of the top's own cells, and those on the
+# partition pins that the path passes, found from the partition's net named after its port
+proc top_nets {path nets partitions} {
+  set found {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set name [string map {\\ ""} [get_full_name $net]]
+    set level [level_of $name $partitions]
+    if {$level eq "top"} {
+      set top $name
+    } else {
+      set key "$level [string range $name [string length $level]+1 end]"
+      if {![dict exists $nets pins $key]} {
+        continue
+      }
+      set top [dict get $nets pins $key]
+    }
+    if {$top ni $found} {
+      lappend found $top
+    }
+  }
+  return $found
+}
+
+proc path_wire {path nets partitions} {
+  set total 0.0
+  foreach net [top_nets $path $nets $partitions] {
+    set total [expr {$total + [wire_length $nets $net]}]
+  }
+  return $total
+}
+
 # the data pins among a stage's endpoints; scan pins are left out, since the
 # chains are stitched by location and would join unrelated stages
 proc data_ends {pins} {
@@ -159,6 +247,7 @@ say "update paths of [lindex $levels 0] to the farthest master banks, mode $mode
 
 # master banks in the top, from the updater's layout and its place in the top's
 set top_layout [def_read $views/[lindex $levels 0]/layout/final.def]
+set top_nets [def_nets $views/[lindex $levels 0]/layout/final.def]
 set updater_level [dict get $partitions $updater]
 set updater_layout [def_read $views/$updater_level/layout/final.def]
 set file [open $::env(BANK_LEF)]
@@ -216,6 +305,7 @@ foreach quadrant $quadrants {
   }
   set bank_name $updater/$far
   dict set figures $quadrant bank [lindex [split $far .] 0]
+  dict set figures $quadrant distance [distance $mean [dict get $banks $far]]
   if {![dict exists $bank_cells $bank_name]} {
     lappend failures "the netlist has no bank $bank_name"
     continue
@@ -238,20 +328,30 @@ foreach quadrant $quadrants {
         set selection [list -from [get_cells -of_objects [lindex $route $stage-1]] -to [lindex $route $stage]]
       }
       set path [worst [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1]]
-      say "  $check stage [expr {$stage + 1}] of [llength $route]: [slack_text $path]"
       if {$path eq ""} {
+        say "  $check stage [expr {$stage + 1}] of [llength $route]: no path"
         lappend failures "$quadrant: stage [expr {$stage + 1}] to $bank_name has no $check path"
+        continue
       }
-      if {$path ne "" && ($least eq "" || [get_property $path slack] < [lindex $least 0])} {
-        set least [list [get_property $path slack] $selection]
+      set wire [path_wire $path $top_nets $partitions]
+      say [format "  %s stage %d of %d: %s, top-level wire %.1f um" $check [expr {$stage + 1}] [llength $route] \
+        [slack_text $path] $wire]
+      if {$stage == 0} {
+        dict set figures $quadrant crossing_$check $wire
+      }
+      if {$least eq "" || [get_property $path slack] < [lindex $least 0]} {
+        set least [list [get_property $path slack] $selection [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]] $wire]
       }
     }
     if {$least eq ""} {
       lappend failures "$quadrant: no $check path on the way to $bank_name"
       continue
     }
-    say [format "  %s worst %s slack %.1f ps" $quadrant $check [lindex $least 0]]
+    say [format "  %s worst %s slack %.1f ps, %s -> %s, top-level wire %.1f um" $quadrant $check \
+      {*}[lrange $least 0 0] {*}[lrange $least 2 4]]
     dict set figures $quadrant $check [lindex $least 0]
+    dict set figures $quadrant ${check}_path [lrange $least 2 4]
     if {[lindex $least 0] < 0} {
       lappend failures [format "%s: %s slack %.1f ps on the way to %s" $quadrant $check [lindex $least 0] $bank_name]
     }
@@ -259,6 +359,18 @@ foreach quadrant $quadrants {
       -format full_clock_expanded -digits 1]
     puts $report $text
   }
+}
+
+# one row a quadrant, for the integration notes
+say "row  quadrant | farthest bank | distance um | $corner setup ps | $corner hold ps | worst setup start -> end | top wire um | crossing wire um"
+dict for {quadrant values} $figures {
+  if {![dict exists $values setup_path] || ![dict exists $values hold]} {
+    continue
+  }
+  lassign [dict get $values setup_path] start end wire
+  say [format "row  %s | %s | %.1f | %.1f | %.1f | %s -> %s | %.1f | %.1f" $quadrant $updater/[dict get $values bank] \
+    [dict get $values distance] [dict get $values setup] [dict get $values hold] $start $end $wire \
+    [dict get $values crossing_setup]]
 }
 
 foreach failure $failures {
