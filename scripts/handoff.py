@@ -175,8 +175,10 @@ class Handoff:
                 self.abstract_views(level, flow_run, lib, corner, flow_corner, voltage, temperature)
                 self.add(level, f"Liberty {corner}", lib, f"{level}_{corner}.lib", flow_run)
 
+        # a mode's SDC must be the one that sign-off read; the files it sources are taken as named
         for mode in config.get("mode", []):
             for first in mode.get("sdc", []):
+                self.judged(level, report, first, first)
                 for source in sdc_files(first):
                     self.add(level, f"SDC {mode['name']}", source, str(source), run)
                     for outside in outside_sources(source):
@@ -255,7 +257,7 @@ def main():
     handoff.manifest()
 
     for problem in handoff.problems:
-        print(f"missing  {problem}")
+        print(f"miss  {problem}")
     verdict = "FAIL" if handoff.problems else "PASS"
     print(f"{verdict}  hand-off: {len(handoff.views)} views of {1 + len(args.partition)} levels in {handoff.out}, "
           f"{len(handoff.problems)} missing, stale or wrong")
