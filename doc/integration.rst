@@ -60,7 +60,7 @@ Preload and readback packets reach one master entry each, with adaptation runnin
 Pin order
 ---------
 
-The tables give the edge and the order of the pins. Within a group, bits are placed in ascending order from south to north. Exact coordinates and layers come from the layout and are given by the pin report that is generated with the hand-off views.
+The tables give the edge and the order of the pins. Within a group, bits are placed in ascending order from south to north on the west and east edges and from west to east on the south edge. Exact coordinates and layers come from the routed DEF of the top, from which ``make handoff`` writes one file per edge (section Hand-off views).
 
 The samples on the west edge are grouped by the arm that consumes them, so that each group turns directly into its route in the top. Each window also needs a few samples of the neighbouring group (five of the previous frame's tail and two of the next frame at eight taps), which are taken inside the top.
 
@@ -86,39 +86,160 @@ Order Pins (south to north)       Symbols      Produced by                Route 
 5     ``decision_data[19:0]``     0 to 9       EQ0, west arm              north band
 ===== =========================== ============ ========================== ===================
 
-The south edge carries ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and both configuration streams. Their order is free and is given by the pin report.
+The south edge carries ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and both configuration streams. Their order is free and is given by the pin files.
+
+The positions below are those of the routed top in layout run ``build/pnr/luteq`` at commit 801d938 (313 um die), as ``scripts/pin_order.py`` wrote them with the hand-off of run record Hand-off trial. They will move with the outlines. Centres are in um from the die's lower left corner, and each row gives the first and last pin of a run of bits in order along the edge.
+
+===== ==================== ========== ===== ================== ==================
+Edge  Pins                 Bits       Layer First pin (um)     Last pin (um)
+===== ==================== ========== ===== ================== ==================
+east  ``decision_data``    20 to 59   M4    (312.958, 1.980)   (312.958, 154.524)
+east  ``decision_valid``              M4    (312.958, 156.492)
+east  ``decision_data``    60 to 79   M4    (312.958, 158.460) (312.958, 232.812)
+east  ``decision_data``    0 to 19    M4    (312.958, 236.700) (312.958, 311.052)
+south ``clk``                         M5    (1.020, 0.042)
+south ``rst_n``                       M5    (90.396, 0.042)
+south ``config_in_valid``             M5    (91.212, 0.042)
+south ``config_in_ready``             M5    (92.028, 0.042)
+south ``config_in_data``   0 to 31    M5    (92.844, 0.042)    (118.092, 0.042)
+south ``config_out_valid``            M5    (118.908, 0.042)
+south ``config_out_ready``            M5    (119.724, 0.042)
+south ``config_out_data``  0 to 31    M5    (120.540, 0.042)   (145.740, 0.042)
+south ``scan_en``                     M5    (146.556, 0.042)
+south ``scan_in``          0 to 7     M5    (147.372, 0.042)   (153.084, 0.042)
+south ``scan_out``         0 to 7     M5    (153.900, 0.042)   (159.612, 0.042)
+west  ``sample_data``      160 to 239 M4    (0.042, 0.492)     (0.042, 77.772)
+west  ``sample_data``      80 to 159  M4    (0.042, 78.732)    (0.042, 156.012)
+west  ``sample_valid``                M4    (0.042, 156.492)
+west  ``sample_data``      0 to 79    M4    (0.042, 156.972)   (0.042, 234.252)
+west  ``sample_data``      240 to 319 M4    (0.042, 235.260)   (0.042, 312.492)
+===== ==================== ========== ===== ================== ==================
+
+Partition port budgets
+----------------------
+
+Each partition is signed off in modes ``func`` and ``shift`` with the port budgets below, which its sign-off reads from ``constraints/luteq_eq_func.sdc``, ``constraints/luteq_eq_shift.sdc``, ``constraints/luteq_upd_func.sdc`` and ``constraints/luteq_upd_shift.sdc`` and the flow constraints that they source. ``luteq_eq`` stands for both ``luteq_eq_tall`` and ``luteq_eq_wide``. Every delay counts from the mean clock arrival at the partition's port registers, which the sign-off's helper finds on the routed layout, and shares are of the mode's period (709 ps in ``func``, 10 ns in ``shift``). A row that names only a minimum changes the minimum of the ports that it names and keeps the maximum of an earlier row. The derivation is given in Design specification, section Timing budgets.
+
+========= ===== ============================================================================================= ========= =============== ================== ===================
+Level     Mode  Ports                                                                                         Direction Maximum         Minimum            Reference
+========= ===== ============================================================================================= ========= =============== ================== ===================
+luteq_eq  func  ``rst_n``, ``eq_index*``                                                                      input     65% (460.85 ps) 0                  mean arrival of clk
+luteq_eq  func  ``frame_advance``, ``tap_apply``, ``window_data*``                                            input     65% (460.85 ps) 0                  mean arrival of clk
+luteq_eq  func  ``decision_data*``, ``decision_valid``                                                        output    65% (460.85 ps) 0                  mean arrival of clk
+luteq_eq  func  ``boundary_prev_in*``, ``boundary_next_in*``                                                  input     80% (567.2 ps)  10% (70.9 ps)      mean arrival of clk
+luteq_eq  func  ``boundary_first_out*``, ``boundary_last_out*``                                               output    50% (354.5 ps)  -10% (-70.9 ps)    mean arrival of clk
+luteq_eq  func  ``update_valid*``, ``update_pattern*``, ``update_error*``                                     output    65% (460.85 ps) -5% (-35.45 ps)    mean arrival of clk
+luteq_eq  func  ``refresh_valid``, ``refresh_address*``, ``refresh_data*``                                    input     65% (460.85 ps) 0                  mean arrival of clk
+luteq_eq  func  ``reg_request_valid``, ``reg_request_write``, ``reg_request_address*``, ``reg_request_data*`` input     65% (460.85 ps) 0                  mean arrival of clk
+luteq_eq  func  ``reg_response_valid``, ``reg_response_data*``                                                output    65% (460.85 ps) 0                  mean arrival of clk
+luteq_eq  func  ``scan_en``, ``scan_in*``                                                                     input     50% (354.5 ps)  0                  mean arrival of clk
+luteq_eq  func  ``scan_out*``                                                                                 output    50% (354.5 ps)  0                  mean arrival of clk
+luteq_eq  shift every input but the clock                                                                     input     50% (5000 ps)   0                  mean arrival of clk
+luteq_eq  shift every output                                                                                  output    50% (5000 ps)   0                  mean arrival of clk
+luteq_eq  shift ``boundary_prev_in*``, ``boundary_next_in*``                                                  input     unchanged       0.71% (70.9 ps)    mean arrival of clk
+luteq_eq  shift ``boundary_first_out*``, ``boundary_last_out*``                                               output    unchanged       -0.71% (-70.9 ps)  mean arrival of clk
+luteq_eq  shift ``update_valid*``, ``update_pattern*``, ``update_error*``                                     output    unchanged       -0.35% (-35.45 ps) mean arrival of clk
+luteq_upd func  ``rst_n``                                                                                     input     65% (460.85 ps) 0                  mean arrival of clk
+luteq_upd func  ``update_valid*``, ``update_pattern*``, ``update_error*``                                     input     65% (460.85 ps) 5% (35.45 ps)      mean arrival of clk
+luteq_upd func  ``refresh_valid*``, ``refresh_address*``, ``refresh_data*``                                   output    65% (460.85 ps) 0                  mean arrival of clk
+luteq_upd func  ``reg_request_valid``, ``reg_request_write``, ``reg_request_address*``, ``reg_request_data*`` input     65% (460.85 ps) 0                  mean arrival of clk
+luteq_upd func  ``reg_response_valid``, ``reg_response_data*``                                                output    65% (460.85 ps) 0                  mean arrival of clk
+luteq_upd func  ``scan_en``, ``scan_in*``                                                                     input     50% (354.5 ps)  0                  mean arrival of clk
+luteq_upd func  ``scan_out*``                                                                                 output    50% (354.5 ps)  0                  mean arrival of clk
+luteq_upd shift every input but the clock                                                                     input     50% (5000 ps)   0                  mean arrival of clk
+luteq_upd shift every output                                                                                  output    50% (5000 ps)   0                  mean arrival of clk
+luteq_upd shift ``update_valid*``, ``update_pattern*``, ``update_error*``                                     input     unchanged       0.35% (35.45 ps)   mean arrival of clk
+========= ===== ============================================================================================= ========= =============== ================== ===================
+
+``scripts/port_budgets.tcl`` reads the SDCs with every command replaced by one that records it, and ``make handoff`` fails when this table no longer matches them.
 
 Hand-off views
 --------------
 
-The Makefile builds the views from the routed databases of the four levels.
+``make handoff`` builds ``build/handoff`` from the current routed design. It reads the layout runs from ``HANDOFF_LAYOUTS`` (default ``build/pnr``) and the sign-off runs from ``HANDOFF_SIGNOFF`` (default ``build/signoff``), writes nothing there, and fails on any missing or empty view.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the routed lane with both partition layouts merged
-   * - LEF
-     - the lane's abstract (outline, signal pins, supply straps on M9, obstructions), and the abstracts of ``luteq_eq_tall``, ``luteq_eq_wide`` and ``luteq_upd``
-   * - Liberty
-     - timing models of the lane and of each partition, one file per corner: SS 0.63 V 100 C and FF 0.77 V 0 C
-   * - netlist
-     - gate-level Verilog of every level, with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of every level, for each corner
-   * - SDC
-     - the lane's constraints in modes ``func`` and ``shift``, and the port budgets of each partition
-   * - pin report
-     - edge, layer and coordinates of every top-level pin
+   * - Level
+     - View
+     - Source
+   * - ``luteq``
+     - GDS with the three partition layouts merged, DEF, gate-level netlist
+     - layout run, ``final.gds``, ``final.def`` and ``results/.../6_final.v``
+   * - ``luteq``
+     - SPEF at SS, TT and FF
+     - the top's sign-off run, ``parasitics/*.spef``
+   * - ``luteq``
+     - SDC of modes ``func`` and ``shift`` with the flow constraints that they source
+     - ``constraints/``, as the top's sign-off configuration names them
+   * - ``luteq_eq_wide``, ``luteq_eq_tall``, ``luteq_upd``
+     - LEF abstract and Liberty at SS, TT and FF
+     - layout run, as the top's sign-off configuration names them
+   * - ``luteq_eq_wide``, ``luteq_eq_tall``, ``luteq_upd``
+     - GDS, gate-level netlist, SPEF at SS, TT and FF, SDC of both modes
+     - layout run and the partition's own sign-off run
+   * - every level
+     - port budgets table
+     - the partitions' mode SDCs
+   * - top
+     - one pin file per edge (``west.csv``, ``east.csv``, ``south.csv``) and the grouped table
+     - the top's routed DEF
 
-The following are estimates:
-
-- every figure that rests on the SRAM timing views, which are typical only and carry a 10% derate (internal paths through the table copies and master banks, not the lane's port timing),
-- the SRAM power of 1.1 mW for each ``fakeregfile_128x64`` and 0.7 mW for each ``fakeregfile_64x64``, and every IR drop figure that uses it; sign-off adds these figures to the register files' own Liberty power of 7.73 mW, so the drop figures and the lane's 0.6 W rest on 8.4 to 8.8 mW a memory,
-- the clock insertion until the first clock tree of each level, and the cell counts and utilization until synthesis.
-
-``make handoff`` collects the views from the routed databases and the sign-off runs. Until the lane signs off, they are handed over marked as not signed off.
+Every view is listed in ``build/handoff/manifest.csv`` with its SHA-256, its source file, the layout or sign-off run folder that made it and the commit of the checkout that holds the source. A layout file whose digest differs from the one that its sign-off run recorded fails the hand-off, so parasitics and abstracts always belong to the layout handed over. The SDCs source the sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not copied and must be provided by the receiver's timer. The lane itself has no abstract or timing model of its own yet, so the chip reads it from its DEF or GDS with the partitions' abstracts. Until every level signs off, the views are handed over as not signed off, and the manifest names the runs whose verdict is FAIL.
 
 The lane's supply straps are the M9 straps of its mesh, 1.8 um wide at a 6 um pitch, VDD and VSS alternating. Its drop figures assume bumps of 16 um on a 35 um grid centred on the die, VDD and VSS alternating like a chessboard, each bump over the pair of M9 straps nearest its grid line and feeding the straps of its own net under its pad. A coarser bump grid raises the drop at the partitions.
+
+Partition abstracts
+~~~~~~~~~~~~~~~~~~~
+
+Each partition's LEF and Liberty views are written from its routed database (``6_final``) with extracted parasitics and a propagated clock. Each Liberty view is written in a session that loads its own corner alone, from the flow constraints with ``no_driving_cell`` set, so that the ``set_driving_cell`` of the constraints is left out. With several corners loaded every view would take the slow corner's clock to output, and with the driving cell every arc would carry its delay. ``make handoff`` checks both on the views it hands over: the corner conditions in each view's header (SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C) and the corners read by the session that wrote it, from its log.
+
+The partition views time the ports of the partition only. Flat timing of the lane with extracted parasitics of every level is the timing that counts (Design specification, section Timing budgets).
+
+Estimates
+~~~~~~~~~
+
+The following rest on estimates and are handed over as such:
+
+- every figure that rests on the register files' timing views, which are typical only and carry a 10% derate (the paths through the table copies and master banks, but not the lane's port timing), including the bank paths below,
+- the register files' power of 1.1 mW for each ``fakeregfile_128x64`` and 0.7 mW for each ``fakeregfile_64x64``, and every IR drop figure that uses it; sign-off adds these figures to the register files' own Liberty power of 7.73 mW, so the drop figures and the lane's power rest on 8.4 to 8.8 mW a memory.
+
+Measured results
+----------------
+
+Update bound
+~~~~~~~~~~~~
+
+The specification bounds the time from an update leaving its equalizer to its write into the master bank at 7 cycles (Interface and behaviour, section Update partition). The latency bench monitors the EQ update ports, the arbiters' requests and grants and each bank's write pins, matches every accepted update with its write and checks the written entry against a model of the bank. It fails on a latency over 7 cycles and on any (EQ, bank) pair without a written update. ``make latency`` runs it on the RTL, and ``make latency-netlist`` on the routed netlists of all four levels (``results/asap7/LEVEL/base/6_final.v`` under ``LATENCY_LAYOUTS``) with the kit's cell models and the register file models of the netlist simulations. On the netlists the grants are read from the arbiters' decision registers, one cycle after the decision. Its traffic (``LATENCY_TRAFFIC=pairs``) is the light frames on two background codes, 84 frames that reach all 64 pairs.
+
+On the netlists of layout runs ``build/pnr/luteq``, ``luteq_eq_tall``, ``luteq_eq_wide`` and ``luteq_upd`` at commit 801d938, every pair has a worst latency of 5 cycles against the bound of 7 (run record Hand-off trial):
+
+=== == == == == == == == == == == === === === === === ===
+EQ  b0 b1 b2 b3 b4 b5 b6 b7 b8 b9 b10 b11 b12 b13 b14 b15
+=== == == == == == == == == == == === === === === === ===
+EQ0 5  5  5  5  5  5  5  5  5  5  5   5   5   5   5   5
+EQ1 5  5  5  5  5  5  5  5  5  5  5   5   5   5   5   5
+EQ2 5  5  5  5  5  5  5  5  5  5  5   5   5   5   5   5
+EQ3 5  5  5  5  5  5  5  5  5  5  5   5   5   5   5   5
+=== == == == == == == == == == == === === === === === ===
+
+The RTL run with the full traffic (284 frames) and the netlist run with the full traffic give the same 5 cycles for every pair.
+
+Farthest bank
+~~~~~~~~~~~~~
+
+``make bank-paths`` times each quadrant's update path to its farthest master bank flat, with the extracted parasitics of every level at SS and FF in mode ``func``. The farthest bank is the one whose centre is farthest (Manhattan distance) from the mean of the EQ's update output pins, both taken from the layouts. The path is followed through its register stages (U1 input register, U2 decision, bank pins), and the worst path of any stage is reported. The top-level wire is the routed length of the top's nets on that path, and the crossing wire that of the worst path of the first stage, from the EQ to UPD's input registers.
+
+The figures are from the sign-off runs ``build/signoff/LEVEL`` of the layouts at commit 801d938 (run record Hand-off trial):
+
+======== ============== ======== ======== ======= ======== ======= ==================================================== ======== =============
+Quadrant Farthest bank  Distance Setup SS Hold SS Setup FF Hold FF Worst setup path at SS                               Top wire Crossing wire
+======== ============== ======== ======== ======= ======== ======= ==================================================== ======== =============
+EQ0      ``g_bank[12]`` 211.8 um 34.7 ps  66.1 ps 318.4 ps 24.5 ps ``g_input[0].u_input.word[20]`` to ``raddr_in[2]``   0 um     66.8 um
+EQ1      ``g_bank[8]``  212.0 um 19.5 ps  56.4 ps 314.0 ps 24.0 ps ``g_bank[8].u_arbiter.winner[2]`` to ``raddr_in[0]`` 0 um     126.1 um
+EQ2      ``g_bank[0]``  211.7 um 23.8 ps  61.7 ps 307.9 ps 21.2 ps ``g_bank[0].u_arbiter.winner[2]`` to ``raddr_in[4]`` 0 um     82.9 um
+EQ3      ``g_bank[4]``  211.6 um 32.9 ps  64.7 ps 297.6 ps 20.5 ps ``g_bank[4].u_arbiter.winner[3]`` to ``raddr_in[4]`` 0 um     94.8 um
+======== ============== ======== ======== ======= ======== ======= ==================================================== ======== =============
+
+Every start and end point lies in ``u_upd``, and the end point is a read address pin of the named bank's ``u_bank.u_ram.u_macro``. The worst setup path of each quadrant starts and ends inside UPD, so it has no top-level wire, and its slack rests on the register file's typical view. The crossing stage, which carries the top-level wire, keeps 154 to 181 ps of setup at SS.

@@ -304,6 +304,8 @@ boundary decisions  50% (355 ps) 30% (213 ps) 20% (142 ps)
 
 Each side's share holds its own 21 ps of setup uncertainty. The top's 213 ps holds the wire, the 80 ps skew target and the OCV of the clock paths that the two sides do not share, about 45 ps (5% late on one side and 5% early on the other, over roughly 450 ps of unshared clock path). That leaves 88 ps of wire and repeaters at the skew target and 48 ps at the 120 ps limit. A 20% share for the top would have left 9 ps at the target. In each partition's constraints a registered port has an external delay of 65% (461 ps), a boundary input 80% (567 ps) and a boundary output 50% (355 ps).
 
+The minimum delays follow from hold. A registered port has a minimum of 0, because the driving register changes no earlier than the mean clock arrival. The boundary decisions leave their source unregistered, and the receiver's 20% share has no room for hold buffers, so the source guarantees that a decision changes no earlier than 10% of the period (71 ps) after its mean clock arrival. Its outputs therefore carry a minimum of -10% and the receiver's inputs a minimum of 10%. The updates are registered, but UPD's input registers had no room for hold buffers under a minimum of 0 and the EQ outputs had none for 10%, so the EQ guarantees 5% (35 ps), with -5% on its outputs and 5% on UPD's inputs. Scan ports take half the period in both modes. In mode ``shift`` every port takes half the 10 ns shift period, and the boundary and update ports keep their functional minimums, since the scan flops' data pins are still checked for hold.
+
 The top's port delays are fixed targets of the lane. They count from the mean clock arrival at the lane's port registers.
 
 .. list-table::
