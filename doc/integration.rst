@@ -186,7 +186,7 @@ Hand-off views
      - one pin file per edge (``west.csv``, ``east.csv``, ``south.csv``) and the grouped table
      - the top's routed DEF
 
-Every view is listed in ``build/handoff/manifest.csv`` with its SHA-256, its source file, the layout or sign-off run folder that made it and the commit of the checkout that holds the source. A layout file whose digest differs from the one that its sign-off run recorded fails the hand-off, so parasitics and abstracts always belong to the layout handed over. The SDCs source the sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not copied and must be provided by the receiver's timer. The lane itself has no abstract or timing model of its own yet, so the chip reads it from its DEF or GDS with the partitions' abstracts. Until every level signs off, the views are handed over as not signed off, and the manifest names the runs whose verdict is FAIL.
+Every view is listed in ``build/handoff/manifest.csv`` with its SHA-256, its source file, the layout or sign-off run folder that made it and the commit of the checkout that holds the source. A layout file whose digest differs from the one that its sign-off run recorded fails the hand-off, so parasitics and abstracts always belong to the layout handed over. The SDCs source the sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not copied and must be provided by the receiver's timer. The lane itself has no abstract or timing model of its own yet, so the chip reads it from its DEF or GDS with the partitions' abstracts. Until every level signs off, the views are handed over as not signed off, and the manifest gives each sign-off run's verdict beside the views that it made.
 
 The lane's supply straps are the M9 straps of its mesh, 1.8 um wide at a 6 um pitch, VDD and VSS alternating. Its drop figures assume bumps of 16 um on a 35 um grid centred on the die, VDD and VSS alternating like a chessboard, each bump over the pair of M9 straps nearest its grid line and feeding the straps of its own net under its pad. A coarser bump grid raises the drop at the partitions.
 

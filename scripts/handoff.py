@@ -47,6 +47,7 @@ class Handoff:
         self.hashes = {}
         self.commits = {}
         self.reports = {}
+        self.verdicts = {}
 
     def rebase(self, path):
         """A layout path of a sign-off configuration, read from the layouts folder in use."""
@@ -90,7 +91,9 @@ class Handoff:
         shutil.copy2(source, target)
         self.views.append({"level": level, "view": view, "file": str(target.relative_to(self.out)),
                            "sha256": self.digest(target), "source": str(source.resolve()),
-                           "run": str(Path(run).resolve()) if run else "", "commit": self.commit(source)})
+                           "run": str(Path(run).resolve()) if run else "",
+                           "verdict": self.verdicts.get(str(Path(run).resolve()), "") if run else "",
+                           "commit": self.commit(source)})
         print(f"{level}: {view}: {source} -> {target}")
 
     def signoff_run(self, level):
@@ -110,6 +113,7 @@ class Handoff:
         if found and found.get("verdict") != "PASS":
             print(f"{level}: sign-off run {run} says {found.get('verdict')}, handed off as not signed off")
         self.reports[level] = (run, found)
+        self.verdicts[str(run.resolve())] = found.get("verdict", "unread") if found else "no report"
         return self.reports[level]
 
     def judged(self, level, report, key, path):
@@ -229,7 +233,9 @@ class Handoff:
     def manifest(self):
         path = self.out / "manifest.csv"
         with open(path, "w", newline="") as stream:
-            writer = csv.DictWriter(stream, ["level", "view", "file", "sha256", "source", "run", "commit"])
+            # verdict is the sign-off run's, and stays empty for a layout run
+            writer = csv.DictWriter(stream, ["level", "view", "file", "sha256", "source", "run", "verdict", "commit"],
+                                    restval="")
             writer.writeheader()
             writer.writerows(self.views)
         print(f"manifest: {len(self.views)} views -> {path}")
