@@ -186,3 +186,6 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 .PHONY: place-partitions abstract-partitions
 place-partitions: $(foreach level,$(PNR_PARTITIONS),place-$(level))
 abstract-partitions: $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
+
+# pictures of the routed layouts
+include flow/review.mk

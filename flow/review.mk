@@ -1,0 +1,22 @@
+# pictures of the routed layouts, drawn from each level's stream; another
+# checkout's layouts can be named, and are only read
+PICTURE_LAYOUTS ?= build/pnr
+PICTURE_SIZE ?= 2000
+PICTURE_LEFS = $(LEF_FILES)
+DOC_PICTURE_SIZE ?= 900
+
+define picture_level
+build/pnr/$(1)/final_gds.png: $(PICTURE_LAYOUTS)/$(1)/final.gds scripts/gds_picture.py
+	mkdir -p $$(@D)
+	klayout -zz -r scripts/gds_picture.py -rd input=$$< -rd output=$$@ \
+	  -rd 'lefs=$$(PICTURE_LEFS)' -rd size=$(PICTURE_SIZE)
+
+doc/images/$(1)_routed.png: build/pnr/$(1)/final_gds.png
+	convert $$< -resize $(DOC_PICTURE_SIZE)x$(DOC_PICTURE_SIZE) -colors 192 \
+	  -set comment '$(1) routed, drawn from final.gds by scripts/gds_picture.py' PNG8:$$@
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call picture_level,$(level))))
+
+.PHONY: pictures
+pictures: $(foreach level,$(PNR_LEVELS),doc/images/$(level)_routed.png)
