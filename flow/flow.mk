@@ -187,5 +187,5 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 place-partitions: $(foreach level,$(PNR_PARTITIONS),place-$(level))
 abstract-partitions: $(foreach level,$(PNR_PARTITIONS),abstract-$(level))
 
-# pictures of the routed layouts
+# pictures and hold-buffer counts of the routed layouts
 include flow/review.mk

@@ -20,3 +20,11 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call picture_level,$(level))))
 
 .PHONY: pictures
 pictures: $(foreach level,$(PNR_LEVELS),doc/images/$(level)_routed.png)
+
+# hold buffers that repair left in each routed layout, against the count that
+# the stage logs report inserted
+HOLD_LAYOUTS ?= build/pnr
+
+.PHONY: hold-buffers
+hold-buffers: scripts/hold_buffers.py $(foreach level,$(PNR_LEVELS),$(HOLD_LAYOUTS)/$(level)/final.def)
+	python3 scripts/hold_buffers.py --layouts $(HOLD_LAYOUTS) $(PNR_LEVELS)
