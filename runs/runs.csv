@@ -65,3 +65,7 @@ grid_reinforced,luteq_eq_tall,signoff,1.7,0,8.7,0,0,3549,"whole sign-off after t
 grid_reinforced,luteq_upd,signoff,15.3,0,8.0,0,0,5007,"whole sign-off after the grid change; SIGNOFF PASS; drop 0.296%"
 grid_reinforced,luteq,signoff,0.0,0,9.9,0,,,"second whole sign-off on the partitions' views; fails drc alone (806 markers of M4.W.3 and M4.S.2 in partition vias); ir 2.22%, lvs and levels pass"
 own_checks_grid,luteq,own_checks,-12.8,-43.6,-3.2,,,,"flat timing, clock tree, bank paths, SLVT, IR sum 2.409%, floorplan, reset and scan shift on grid_reinforced; partition skew 80.2 ps"
+grid_reinforced,luteq_eq_wide,6_final,,,,,,,"2265 hold buffers (hold<N> instances in the final DEF, make hold-buffers); the stage logs report 2265 inserted: 4_1_cts 1245, 5_1_grt 622, 5_2_route 398"
+grid_reinforced,luteq_eq_tall,6_final,,,,,,,"2808 hold buffers (make hold-buffers); the stage logs report 2808 inserted: 3_5_place_dp 2, 4_1_cts 1392, 5_1_grt 1064, 5_2_route 350"
+grid_reinforced,luteq_upd,6_final,,,,,,,"1824 hold buffers (make hold-buffers); the stage logs report 1829 inserted: 4_1_cts 651, 5_1_grt 1130, 5_2_route 48; the stage databases hold 651, 1776 and 1824, so 5 left in 5_1_grt, whose setup passes removed buffers after its hold pass"
+grid_reinforced,luteq,6_final,,,,,,,"3326 hold buffers (make hold-buffers); the stage logs report 3354 inserted: 4_1_cts 1155, 5_1_grt 1941, 5_2_route 258; the stage databases hold 1155, 3089 and 3326, 7 fewer than inserted in 5_1_grt and 21 fewer in 5_2_route"
