@@ -3,7 +3,8 @@
 PICTURE_LAYOUTS ?= build/pnr
 PICTURE_SIZE ?= 2000
 PICTURE_LEFS = $(LEF_FILES)
-DOC_PICTURE_SIZE ?= 900
+# scaled to an equal area, 720 by 720 pixels for a square level
+DOC_PICTURE_AREA ?= 518400
 
 define picture_level
 build/pnr/$(1)/final_gds.png: $(PICTURE_LAYOUTS)/$(1)/final.gds scripts/gds_picture.py
@@ -12,7 +13,7 @@ build/pnr/$(1)/final_gds.png: $(PICTURE_LAYOUTS)/$(1)/final.gds scripts/gds_pict
 	  -rd 'lefs=$$(PICTURE_LEFS)' -rd size=$(PICTURE_SIZE)
 
 doc/images/$(1)_routed.png: build/pnr/$(1)/final_gds.png
-	convert $$< -resize $(DOC_PICTURE_SIZE)x$(DOC_PICTURE_SIZE) -colors 192 \
+	convert $$< -resize $(DOC_PICTURE_AREA)@ +dither -colors 96 \
 	  -set comment '$(1) routed, drawn from final.gds by scripts/gds_picture.py' PNG8:$$@
 endef
 

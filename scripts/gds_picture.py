@@ -47,14 +47,17 @@ if layout.find_layer(1000, 0) is not None:
     raise RuntimeError(f"{input}: layer 1000/0, which the picture keeps for macro outlines, is in use")
 macro_layer = layout.layer(pya.LayerInfo(1000, 0))
 used = set(top.called_cells())
-outlined = 0
 for cell in layout.each_cell():
     if not cell.is_empty() or cell.cell_index() not in used:
         continue
     if cell.name not in macros:
         raise RuntimeError(f"{input}: cell {cell.name} is empty and no LEF given has a block of that name")
     cell.shapes(macro_layer).insert(macros[cell.name])
+outlined = 0
+placed = top.begin_shapes_rec(macro_layer)
+while not placed.at_end():
     outlined += 1
+    placed.next()
 
 # each layer is drawn alone in white on black, so that its grey level is the
 # share of each pixel that it covers, and then laid over the picture with its
@@ -94,4 +97,4 @@ for y in range(height_pixels):
     for x in range(pixels):
         image.set_pixel(x, y, row[x])
 image.write_png(output)
-print(f"{output}: {top.name}, {pixels} x {height_pixels} pixels, {outlined} macro cells outlined")
+print(f"{output}: {top.name}, {pixels} x {height_pixels} pixels, {outlined} macros outlined")
