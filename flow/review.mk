@@ -14,7 +14,8 @@ build/pnr/$(1)/final_gds.png: $(PICTURE_LAYOUTS)/$(1)/final.gds scripts/gds_pict
 
 doc/images/$(1)_routed.png: build/pnr/$(1)/final_gds.png
 	convert $$< -resize $(DOC_PICTURE_AREA)@ +dither -colors 96 \
-	  -set comment '$(1) routed, drawn from final.gds by scripts/gds_picture.py' PNG8:$$@
+	  -set comment '$(1) routed, drawn from final.gds by scripts/gds_picture.py' \
+	  -define png:exclude-chunks=date,time PNG8:$$@
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call picture_level,$(level))))

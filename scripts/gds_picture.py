@@ -6,9 +6,10 @@ import numpy
 import pya
 
 # layers drawn, bottom first: name, layer, datatype, colour, opacity and
-# whether the shapes are filled or outlined
+# whether the shapes are filled or outlined; standard cells show by their
+# active layer, which fill cells lack, and the die by the DEF outline layer
 SCHEME = [
-    ("cells", 11, 0, 0x1f9a3a, 1.0, True),
+    ("Active", 11, 0, 0x1f9a3a, 1.0, True),
     ("macros", 1000, 0, 0x8c6a3c, 0.9, True),
     ("M2", 20, 0, 0x2f63c8, 0.3, True),
     ("M3", 30, 0, 0xd0443e, 0.45, True),
@@ -16,7 +17,7 @@ SCHEME = [
     ("M5", 50, 0, 0x8a4fc2, 0.3, True),
     ("M6", 60, 0, 0x1f9aa6, 0.25, True),
     ("M7", 70, 0, 0xc2449a, 0.2, True),
-    ("die", 235, 0, 0x000000, 1.0, False),
+    ("DIEAREA", 235, 0, 0x000000, 1.0, False),
 ]
 
 
