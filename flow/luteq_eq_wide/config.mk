@@ -7,12 +7,22 @@ export NUM_CORES = 8
 export SDC_FILE = $(PROJECT_DIR)/constraints/luteq_eq_flow.sdc
 
 # outline, south arm at R0: inner edge north, slices west to east
-export DIE_AREA = 0 0 209 76
-export CORE_AREA = 1.08 1.08 207.92 74.92
+export DIE_AREA = 0 0 186.5 53.5
+export CORE_AREA = 1.08 1.08 185.42 52.42
 export FLOORPLAN_STYLE = eq_wide
-export EQ_INNER_STRIP = 5.4
+
+# back-to-back pairs against the inner edge at two slice pitches, which
+# leaves about 18 um of rows between pairs and 8 um at each end, and one
+# strip of rows below them along the arm; the updates and the refresh reach
+# the strip over the pairs on M5
+export EQ_ARRANGEMENT = inner_pairs
+
+# pins: samples, decisions and control enter the strip from the outer edge
+export EQ_SAMPLE_EDGE = outer
 export EQ_REFRESH_SPAN = 125
-export EQ_BOUNDARY_OFFSET = 5.4
+# the pins from the previous arm face the tall outline's far pins
+export EQ_BOUNDARY_OFFSET = 30
+export EQ_BOUNDARY_FAR_OFFSET = 5.4
 
 # memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -95,7 +95,9 @@ proc placed_well { inst } {
 
 # macros sit on the placement grid with their pins on tracks: the nearest
 # grid position that puts them there is taken
-proc place { inst x y orient } {
+# y_steps and x_steps, when given, limit the search to one side, so that
+# stacked macros never overlap and flush ones never leave the core
+proc place { inst x y orient {y_steps {}} {x_steps {}} } {
   lassign $::grid core_x core_y site_width row_height
   set x [on_grid_x $x]
   set y [on_grid_y $y]
@@ -111,8 +113,14 @@ proc place { inst x y orient } {
   # the first position that serves is taken, or with MACRO_VIA_AT_END the
   # one whose via lies nearest the pins' end
   set best ""
-  foreach y_step $steps {
-    foreach x_step $steps {
+  if { $y_steps == {} } {
+    set y_steps $steps
+  }
+  if { $x_steps == {} } {
+    set x_steps $steps
+  }
+  foreach y_step $y_steps {
+    foreach x_step $x_steps {
       $inst setPlacementStatus PLACED
       set location [list [expr {$x + $x_step * $site_width}] [expr {$y + $y_step * $row_height}]]
       if { [catch { place_macro -macro_name [$inst getName] -orientation $orient -exact \
@@ -140,6 +148,8 @@ proc place { inst x y orient } {
   set dbu [[$inst getBlock] getDbUnitsPerMicron]
   utl::report [format "%-48s %-4s %9.3f %9.3f" [$inst getName] $orient \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
 # macros in slice or bank order
@@ -164,38 +174,136 @@ if { $back_to_back < $macro_width } {
 
 switch $::env(FLOORPLAN_STYLE) {
   eq_wide {
-    # five back-to-back pairs, one per two slices, pin edges facing the gaps
+    # copies against one long edge, so that the rows beside them form one
+    # strip along the arm, with their read pins turned toward that strip;
+    # a copy's pins face its own slice
     set slice_pitch [expr {$die_width / 10.0}]
-    set y [expr {$die_height - $::env(EQ_INNER_STRIP) - $macro_height}]
+    set up {0 1 2 3 4 5 6 7 8}
+    set down {0 -1 -2 -3 -4 -5 -6 -7 -8}
+    set east {0 1 2 3 4 5 6 7 8}
+    set west {0 -1 -2 -3 -4 -5 -6 -7 -8}
     set index 0
     foreach inst $macros {
-      set pair [expr {$index / 2}]
-      set x [expr {(2 * $pair + 1) * $slice_pitch - $macro_width}]
-      if { $index % 2 == 0 } {
-        place $inst $x $y R0
-      } else {
-        place $inst [expr {$x + $back_to_back}] $y MY
+      switch $::env(EQ_ARRANGEMENT) {
+        outer_pairs {
+          # back-to-back pairs at two slice pitches against the outer edge,
+          # pin edges outward, upside down
+          set x [expr {(2 * ($index / 2) + 1) * $slice_pitch - $macro_width}]
+          if { $index % 2 == 0 } {
+            place $inst $x $core_y MX $up $west
+          } else {
+            place $inst [expr {$x + $back_to_back}] $core_y R180 $up $east
+          }
+        }
+        inner_pairs {
+          # the same pairs flush against the inner edge, upright so that
+          # their read pins face the strip along the outer edge
+          set x [expr {(2 * ($index / 2) + 1) * $slice_pitch - $macro_width}]
+          set y [expr {$core_top - $macro_height}]
+          if { $index % 2 == 0 } {
+            place $inst $x $y R0 $down $west
+          } else {
+            place $inst [expr {$x + $back_to_back}] $y MY $down $east
+          }
+        }
+        outer_singles {
+          # one copy a slice against the outer edge, at the slice's west
+          # side, pins toward its rows
+          place $inst [expr {$core_x + $index * $slice_pitch}] $core_y R180 $up $east
+        }
+        default {
+          utl::error FLW 908 "Unknown EQ_ARRANGEMENT $::env(EQ_ARRANGEMENT) for eq_wide."
+        }
       }
       incr index
     }
   }
   eq_tall {
-    # two back-to-back columns near the east edge, the inner one turned
-    # so that its pins face the strip along that edge
-    set slice_pitch [expr {$die_height / 10.0}]
-    set inner_x [expr {$die_width - $::env(EQ_INNER_STRIP) - $macro_width}]
-    set outer_x [expr {$inner_x - $back_to_back}]
+    # column A flush against the outer (west) edge, then a pin strip and
+    # column B, both with their pins facing east; slice 2p takes a copy in
+    # A and slice 2p+1 one in B, pair p counted from the north
+    set outer_copies {}
+    set inner_copies {}
     set index 0
     foreach inst $macros {
-      set pair [expr {$index / 2}]
-      set band_top [expr {$die_height - 2 * $pair * $slice_pitch}]
-      set y [expr {$band_top - $slice_pitch - $macro_height / 2.0}]
       if { $index % 2 == 0 } {
-        place $inst $outer_x $y R0
+        lappend outer_copies $inst
       } else {
-        place $inst $inner_x $y MY
+        lappend inner_copies $inst
       }
       incr index
+    }
+    set outer_x $core_x
+    set inner_x [expr {$outer_x + $macro_width + 2 * $::env(MACRO_ROWS_HALO_X) \
+      + $::env(EQ_PIN_STRIP)}]
+    set stack_gap $::env(EQ_STACK_GAP)
+    set up {0 1 2 3 4 5 6 7 8}
+    set down {0 -1 -2 -3 -4 -5 -6 -7 -8}
+    set east {0 1 2 3 4 5 6 7 8}
+
+    # B's copies stand in groups, north to south: the first group hangs
+    # from the core's top, the last stands on its bottom and the others
+    # are centred in the height left, so that the wires crossing B meet
+    # one or two wide gaps instead of four narrow ones
+    set groups $::env(EQ_INNER_GROUPS)
+    set group_count [llength $groups]
+    set inner_y [lrepeat 5 0]
+    set first [lindex $groups 0]
+    set last [lindex $groups end]
+    set top $core_top
+    for {set copy 0} {$copy < $first} {incr copy} {
+      set box [place [lindex $inner_copies $copy] $inner_x [expr {$top - $macro_height}] MY $down]
+      lset inner_y $copy [lindex $box 1]
+      set top [expr {[lindex $box 1] - $stack_gap}]
+    }
+    set top [expr {$top + $stack_gap}]
+    set bottom $core_y
+    for {set copy 4} {$copy > 4 - $last} {incr copy -1} {
+      set box [place [lindex $inner_copies $copy] $inner_x $bottom MY $up]
+      lset inner_y $copy [lindex $box 1]
+      set bottom [expr {[lindex $box 3] + $stack_gap}]
+    }
+    set bottom [expr {$bottom - $stack_gap}]
+    set middle [expr {5 - $first - $last}]
+    if { $middle > 0 } {
+      set stacked [expr {$middle * $macro_height + ($middle - $group_count + 2) * $stack_gap}]
+      set group_gap [expr {($top - $bottom - $stacked) / ($group_count - 1)}]
+      set y [expr {$top - $group_gap}]
+      set copy $first
+      foreach size [lrange $groups 1 end-1] {
+        for {set member 0} {$member < $size} {incr member} {
+          set box [place [lindex $inner_copies $copy] $inner_x [expr {$y - $macro_height}] MY]
+          lset inner_y $copy [lindex $box 1]
+          set y [expr {[lindex $box 1] - $stack_gap}]
+          incr copy
+        }
+        set y [expr {$y + $stack_gap - $group_gap}]
+      }
+    }
+
+    # A's copies beside B's, or at the heights given when staggered, each
+    # turned (MY or R180) so that its read pins lie next to the gap in B
+    # that its lookup wires cross
+    switch $::env(EQ_ARRANGEMENT) {
+      outer_columns {
+        set outer_y $inner_y
+      }
+      staggered_columns {
+        set outer_y $::env(EQ_OUTER_Y)
+      }
+      default {
+        utl::error FLW 909 "Unknown EQ_ARRANGEMENT $::env(EQ_ARRANGEMENT) for eq_tall."
+      }
+    }
+    foreach inst $outer_copies y $outer_y orient $::env(EQ_OUTER_ORIENT) {
+      set steps [expr {2 * $y + $macro_height > $core_top + $core_y ? $down : $up}]
+      place $inst $outer_x $y $orient $steps $east
+    }
+
+    # left to itself the placer fills the pin strip with slice logic,
+    # whose wires then cross B
+    if { $::env(EQ_LOOKUP_REGION) } {
+      source $::env(FLOW_SCRIPTS)/lookup_region.tcl
     }
   }
   upd {

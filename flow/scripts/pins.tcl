@@ -85,17 +85,23 @@ switch -glob $style {
     arm $refresh inner [expr {$length - $::env(EQ_REFRESH_SPAN)}] $length
     arm [bits clk] inner [expr {$length / 2.0 - 1}] [expr {$length / 2.0 + 1}]
 
-    # boundary decisions: from the previous arm beside slice 0, to the next at the far end
+    # boundary decisions: from the previous arm beside slice 0, to the next
+    # at the far end; the far offset of one outline must equal the inner
+    # offset of the other, because the far end abuts the next arm's inner edge
     set offset $::env(EQ_BOUNDARY_OFFSET)
+    set far_offset $::env(EQ_BOUNDARY_FAR_OFFSET)
     set boundary_span [expr {16 * $pin_pitch}]
     arm [concat [bits boundary_prev_in] [bits boundary_first_out]] inner \
       $offset [expr {$offset + $boundary_span}]
     arm [concat [bits boundary_last_out] [bits boundary_next_in]] far \
-      $offset [expr {$offset + $boundary_span}]
+      $far_offset [expr {$far_offset + $boundary_span}]
 
-    # outer edge: window samples beside the slice they centre on (the
-    # post-cursor history before slice 0, the pre-cursor tail after slice 9),
-    # decisions beside their slice, frame control and the buses in the middle
+    # window samples beside the slice they centre on (the post-cursor
+    # history before slice 0, the pre-cursor tail after slice 9), decisions
+    # beside their slice, frame control and the buses in the middle; they
+    # go to the outer edge only where no memory stands between it and the
+    # logic, since the top can reach either edge over the arm
+    set sample_side $::env(EQ_SAMPLE_EDGE)
     set window [bits window_data]
     set samples [expr {[llength $window] / 8}]
     set history [expr {$samples - 12}]
@@ -112,11 +118,11 @@ switch -glob $style {
         set low [expr {($sample - $history) * $slice_pitch}]
         set high [expr {$low + $slice_pitch}]
       }
-      arm $names outer $low $high
+      arm $names $sample_side $low $high
     }
     for {set slice 0} {$slice < 10} {incr slice} {
       set names [lrange [bits decision_data] [expr {2 * $slice}] [expr {2 * $slice + 1}]]
-      arm $names outer [expr {($slice + 0.4) * $slice_pitch}] [expr {($slice + 0.6) * $slice_pitch}]
+      arm $names $sample_side [expr {($slice + 0.4) * $slice_pitch}] [expr {($slice + 0.6) * $slice_pitch}]
     }
     set control {}
     foreach base {frame_advance tap_apply decision_valid rst_n eq_index
@@ -125,7 +131,7 @@ switch -glob $style {
       lappend control {*}[bits $base]
     }
     set half [expr {[llength $control] * $pin_pitch}]
-    arm $control outer [expr {$length / 2.0 - $half}] [expr {$length / 2.0 + $half}]
+    arm $control $sample_side [expr {$length / 2.0 - $half}] [expr {$length / 2.0 + $half}]
   }
   upd {
     # each side faces one equalizer, in that equalizer's slice direction
