@@ -65,3 +65,26 @@ grid_reinforced,luteq_eq_tall,signoff,1.7,0,8.7,0,0,3549,"whole sign-off after t
 grid_reinforced,luteq_upd,signoff,15.3,0,8.0,0,0,5007,"whole sign-off after the grid change; SIGNOFF PASS; drop 0.296%"
 grid_reinforced,luteq,signoff,0.0,0,9.9,0,,,"second whole sign-off on the partitions' views; fails drc alone (806 markers of M4.W.3 and M4.S.2 in partition vias); ir 2.22%, lvs and levels pass"
 own_checks_grid,luteq,own_checks,-12.8,-43.6,-3.2,,,,"flat timing, clock tree, bank paths, SLVT, IR sum 2.409%, floorplan, reset and scan shift on grid_reinforced; partition skew 80.2 ps"
+outer_columns,luteq_eq_tall,3_place,0,0,-13.7,5158,,6207,trial global route; 53.5 um; columns at the outer edge; B in groups of 2 1 2; 5.4 um pin strip; every port on the inner edge
+lookup_region,luteq_eq_tall,3_place,0,0,-6.1,1245,,6189,trial global route; 53.5 um; exclusive region for the outer column's lookup stages
+crossing_blockages,luteq_eq_tall,3_place,0,0,-9.7,674,,6206,trial global route; 53.5 um; write-mask ties in the region; M2 and M4 blocked over the 0.96 um gaps and core margins of B
+narrow_strip,luteq_eq_tall,3_place,0,0,-6.5,21,,6205,trial global route; 53.5 um; pin strip 3.24 um
+pin_keepout,luteq_eq_tall,3_place,0,0,-5.5,18,,6202,trial global route; 53.5 um; 1.08 um soft blockage before the inner column's pins; single-track overflow at pin edge and straps
+pin_keepout_2,luteq_eq_tall,3_place,0,0,-9.6,25,,6209,trial global route; 53.5 um; 2.16 um soft blockage before the inner column's pins
+single_gap,luteq_eq_tall,3_place,0,0,-5.9,382,,6206,trial global route; 53.5 um; B in groups of 3 2 with one 11.8 um gap
+narrow_strip_58,luteq_eq_tall,3_place,0,0,-6.7,35,,6220,trial global route; 58 um short side; arm 191 um
+narrow_strip_61,luteq_eq_tall,3_place,0,0,-10.4,100,,6198,trial global route; 61.5 um short side; arm 194.5 um
+outer_pairs,luteq_eq_wide,3_place,0,0,-11.7,6566,,6173,trial global route; 53.5 um; pairs at the outer edge; every port on the inner edge
+outer_samples,luteq_eq_wide,3_place,-13.7,-35.7,-7.6,10461,,6200,trial global route; 53.5 um; pairs at the outer edge; samples decisions and control on the outer edge
+outer_singles,luteq_eq_wide,3_place,0,0,-10.7,23396,,6239,trial global route; 53.5 um; one copy a slice at the outer edge
+inner_pairs,luteq_eq_wide,3_place,-17.3,-376.8,-11.6,3100,,6202,trial global route; 53.5 um; pairs at the inner edge; samples decisions and control on the outer edge
+outer_pairs_58,luteq_eq_wide,3_place,0,0,-5.2,1052,,6185,trial global route; 58 um short side; arm 191 um
+outer_pairs_61,luteq_eq_wide,3_place,0,0,-19.7,805,,6157,trial global route; 61.5 um short side; arm 194.5 um
+inner_pairs_58,luteq_eq_wide,3_place,0,0,-11.5,1171,,6186,trial global route; 58 um short side; arm 191 um
+inner_pairs_m6,luteq_eq_wide,3_place,0,0,-12.6,41,,6139,"trial global route; 53.5 um; routing up to M6, against the layer plan; one track over on M6"
+pin_keepout_61,luteq_eq_tall,3_place,-0.3,-0.3,-8.6,12,,6192,trial global route; 61.5 um short side; arm 194.5 um
+pin_keepout_66,luteq_eq_tall,3_place,0,0,-9.1,25,,6227,trial global route; 66 um short side; arm 199 um
+inner_pairs_61,luteq_eq_wide,3_place,0,0,-9.6,725,,6177,trial global route; 61.5 um short side; arm 194.5 um
+inner_pairs_66,luteq_eq_wide,3_place,0,0,-11.4,858,,6174,trial global route; 66 um short side; arm 199 um; overflow under pairs 1 to 3
+half_straps,luteq_eq_tall,3_place,0,0,-5.1,8,,6203,"trial global route; 53.5 um; diagnostic only, M5 straps at twice the pitch from a copy of the grid script outside the repository"
+half_straps,luteq_eq_wide,3_place,0,0,-13,3053,,6180,"trial global route; 53.5 um; diagnostic only, M5 straps at twice the pitch from a copy of the grid script outside the repository"
