@@ -69,3 +69,26 @@ grid_reinforced,luteq_eq_wide,6_final,,,,,,,"2265 hold buffers (hold<N> instance
 grid_reinforced,luteq_eq_tall,6_final,,,,,,,"2808 hold buffers (make hold-buffers); the stage logs report 2808 inserted: 3_5_place_dp 2, 4_1_cts 1392, 5_1_grt 1064, 5_2_route 350"
 grid_reinforced,luteq_upd,6_final,,,,,,,"1824 hold buffers (make hold-buffers); the stage logs report 1829 inserted: 4_1_cts 651, 5_1_grt 1130, 5_2_route 48; the stage databases hold 651, 1776 and 1824, so 5 left in 5_1_grt, whose setup passes removed buffers after its hold pass"
 grid_reinforced,luteq,6_final,,,,,,,"3326 hold buffers (make hold-buffers); the stage logs report 3354 inserted: 4_1_cts 1155, 5_1_grt 1941, 5_2_route 258; the stage databases hold 1155, 3089 and 3326, 7 fewer than inserted in 5_1_grt and 21 fewer in 5_2_route"
+outer_columns,luteq_eq_tall,3_place,0,0,-13.7,5158,,6207,trial global route; 53.5 um; columns at the outer edge; B in groups of 2 1 2; 5.4 um pin strip; every port on the inner edge
+lookup_region,luteq_eq_tall,3_place,0,0,-6.1,1245,,6189,trial global route; 53.5 um; exclusive region for the outer column's lookup stages
+crossing_blockages,luteq_eq_tall,3_place,0,0,-9.7,674,,6206,trial global route; 53.5 um; write-mask ties in the region; M2 and M4 blocked over the 0.96 um gaps and core margins of B
+narrow_strip,luteq_eq_tall,3_place,0,0,-6.5,21,,6205,trial global route; 53.5 um; pin strip 3.24 um
+pin_keepout,luteq_eq_tall,3_place,0,0,-5.5,18,,6202,trial global route; 53.5 um; 1.08 um soft blockage before the inner column's pins; single-track overflow at pin edge and straps
+pin_keepout_2,luteq_eq_tall,3_place,0,0,-9.6,25,,6209,trial global route; 53.5 um; 2.16 um soft blockage before the inner column's pins
+single_gap,luteq_eq_tall,3_place,0,0,-5.9,382,,6206,trial global route; 53.5 um; B in groups of 3 2 with one 11.8 um gap
+narrow_strip_58,luteq_eq_tall,3_place,0,0,-6.7,35,,6220,trial global route; 58 um short side; arm 191 um
+narrow_strip_61,luteq_eq_tall,3_place,0,0,-10.4,100,,6198,trial global route; 61.5 um short side; arm 194.5 um
+outer_pairs,luteq_eq_wide,3_place,0,0,-11.7,6566,,6173,trial global route; 53.5 um; pairs at the outer edge; every port on the inner edge
+outer_samples,luteq_eq_wide,3_place,-13.7,-35.7,-7.6,10461,,6200,trial global route; 53.5 um; pairs at the outer edge; samples decisions and control on the outer edge
+outer_singles,luteq_eq_wide,3_place,0,0,-10.7,23396,,6239,trial global route; 53.5 um; one copy a slice at the outer edge
+inner_pairs,luteq_eq_wide,3_place,-17.3,-376.8,-11.6,3100,,6202,trial global route; 53.5 um; pairs at the inner edge; samples decisions and control on the outer edge
+outer_pairs_58,luteq_eq_wide,3_place,0,0,-5.2,1052,,6185,trial global route; 58 um short side; arm 191 um
+outer_pairs_61,luteq_eq_wide,3_place,0,0,-19.7,805,,6157,trial global route; 61.5 um short side; arm 194.5 um
+inner_pairs_58,luteq_eq_wide,3_place,0,0,-11.5,1171,,6186,trial global route; 58 um short side; arm 191 um
+inner_pairs_m6,luteq_eq_wide,3_place,0,0,-12.6,41,,6139,"trial global route; 53.5 um; routing up to M6, against the layer plan; one track over on M6"
+pin_keepout_61,luteq_eq_tall,3_place,-0.3,-0.3,-8.6,12,,6192,trial global route; 61.5 um short side; arm 194.5 um
+pin_keepout_66,luteq_eq_tall,3_place,0,0,-9.1,25,,6227,trial global route; 66 um short side; arm 199 um
+inner_pairs_61,luteq_eq_wide,3_place,0,0,-9.6,725,,6177,trial global route; 61.5 um short side; arm 194.5 um
+inner_pairs_66,luteq_eq_wide,3_place,0,0,-11.4,858,,6174,trial global route; 66 um short side; arm 199 um; overflow under pairs 1 to 3
+half_straps,luteq_eq_tall,3_place,0,0,-5.1,8,,6203,"trial global route; 53.5 um; diagnostic only, M5 straps at twice the pitch from a copy of the grid script outside the repository"
+half_straps,luteq_eq_wide,3_place,0,0,-13,3053,,6180,"trial global route; 53.5 um; diagnostic only, M5 straps at twice the pitch from a copy of the grid script outside the repository"
