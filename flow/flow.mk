@@ -31,7 +31,7 @@ PNR_VIEW_CORNERS = slow typical fast
 # stage, the stage before it, and the scripts it runs besides the stock ones
 PNR_STAGES = \
   2_1_floorplan:1_synth:pre_floorplan.tcl,post_floorplan.tcl,pins.tcl,scan_swap.tcl \
-  2_2_floorplan_macro:2_1_floorplan:macro_place.tcl \
+  2_2_floorplan_macro:2_1_floorplan:macro_place.tcl,lookup_region.tcl \
   2_3_floorplan_tapcell:2_2_floorplan_macro:tapcell.tcl \
   2_4_floorplan_pdn:2_3_floorplan_tapcell:PDN \
   3_1_place_gp_skip_io:2_floorplan: \

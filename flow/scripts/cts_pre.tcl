@@ -1,5 +1,15 @@
 source $::env(FLOW_SCRIPTS)/clock_nets.tcl
 
+# the lookup strip's region admits only the cells put into it at the
+# floorplan, and hold repair from the tree on must place buffers at the pins
+# of the memories beside it, so the region is lifted here
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # clock wires are estimated on M5, where the tree runs, rather than at the
 # platform's 51 ohm/um
 set_wire_rc -clock -layer M5
