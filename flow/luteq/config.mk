@@ -4,8 +4,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export NUM_CORES = 8
 
 # outline: bands along the die edges and channels between the partitions
-export DIE_AREA = 0 0 313 313
-export CORE_AREA = 1.08 1.08 311.92 311.92
+export DIE_AREA = 0 0 268 268
+export CORE_AREA = 1.08 1.08 266.92 266.92
 export FLOORPLAN_STYLE = top
 export TOP_BAND = 10
 export TOP_CHANNEL = 8
@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS =
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_slow.lib))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_fast.lib))
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_typical.lib))
-export PARTITION_SUPPLY_LAYER = luteq_eq_wide M5 luteq_eq_tall M5 luteq_upd M6
+export PARTITION_SUPPLY_LAYER = luteq_eq_wide M6 luteq_eq_tall M5 luteq_upd M6
 export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/pnr/$(block)/$(block)_in_top.gds)
 
 # power and routing
@@ -31,7 +31,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_pin_clearance.tcl
 export MESH_PITCH = 6
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre_top.tcl
-export BUMP_PITCH = 35
+# the 268 um die carries the same power at 1.36 times the density: at 30 um
+# it keeps eight by eight bumps, so each bump carries the current it did
+export BUMP_PITCH = 30
 export BUMP_SIZE = 16
 export MAX_ROUTING_LAYER = M7
 # sign-off read 7.5 ps less setup than the flow on the configuration inputs,

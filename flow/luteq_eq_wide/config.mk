@@ -33,7 +33,9 @@ export MACRO_VIA_AT_END = 1
 
 # power and routing
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_eq.tcl
-export MAX_ROUTING_LAYER = M5
+# M6 as well, since everything that runs along the arm must pass the pairs,
+# which block M1 to M4 (run inner_pairs_m6)
+export MAX_ROUTING_LAYER = M6
 
 # placement: at a higher target density the logic packed into the middle
 # of the outline and overflowed the global route there
