@@ -128,7 +128,7 @@ clock-tree-flat: $(call check_ready,$(CLOCK_STAGE))
 # flat timing in both modes at both corners, one corner a session
 timing_step = $(call check_step,scripts/flat_timing.tcl,$(TIMING_STAGE),$(CHECK_TOP) $(CHECK_PARTITIONS),$(2), \
   $(call check_sdc,$(CHECK_TOP),$(1)),$(CHECK_DIR)/flat/$(TIMING_STAGE)/$(1)_$(2), \
-  MODE=$(1) IDEAL=$(call check_ideal,$(TIMING_STAGE)) PORT_RANGE=$(CHECK_PORT_RANGE))
+  MODE=$(1) IDEAL=$(call check_ideal,$(TIMING_STAGE)) PORT_RANGE='$(CHECK_PORT_RANGE)')
 CHECK_PORT_RANGE ?= 80
 
 flat-timing: $(call check_ready,$(TIMING_STAGE))

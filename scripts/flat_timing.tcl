@@ -157,7 +157,7 @@ foreach delay {max min} check {setup hold} {
   }
 }
 
-# port paths as constrained, then with the neighbours' clock at either end of
+# port paths as constrained, then with each neighbour's clock at either end of
 # its range: every maximum delay later and every minimum delay earlier. Only
 # ports with a delay count, so rst_n and the clock are left out.
 set delayed {set_input_delay {} set_output_delay {}}
@@ -166,10 +166,13 @@ foreach call $port_delays {
 }
 set port_selections [list [list -from [lsort -unique [dict get $delayed set_input_delay]]] \
                           [list -to [lsort -unique [dict get $delayed set_output_delay]]]]
-proc port_paths {label} {
+proc port_paths {label selections} {
   set found {}
   foreach delay {max min} check {setup hold} {
-    foreach side {in out} selection $::port_selections {
+    foreach side {in out} selection $selections {
+      if {![llength [lindex $selection 1]]} {
+        continue
+      }
       set path [worst [find_timing_paths -path_delay $delay {*}$selection -group_path_count 1]]
       if {$path eq ""} {
         error "no $check path $side of a port"
@@ -180,25 +183,90 @@ proc port_paths {label} {
   }
   return $found
 }
+
+# Ranges by neighbour, as PATTERN=PS words on the port names; a bare number
+# moves every port. Each delayed port must match exactly one pattern.
+set interfaces {}
+if {[string is double -strict $port_range]} {
+  set interfaces [list * $port_range]
+} else {
+  foreach word $port_range {
+    if {![regexp {^([^=]+)=([0-9.]+)$} $word -> pattern range]} {
+      error "PORT_RANGE word '$word' is no PATTERN=PS"
+    }
+    lappend interfaces $pattern $range
+  }
+}
+set members {}
+foreach port [lsort -unique [concat {*}[dict values $delayed]]] {
+  set name [get_full_name $port]
+  set matched [lmap {pattern range} $interfaces { expr {[string match $pattern $name] ? $pattern : [continue]} }]
+  if {[llength $matched] != 1} {
+    error "port $name matches [llength $matched] of the ranges in PORT_RANGE"
+  }
+  dict lappend members [lindex $matched 0] $port
+}
+
 say "port paths, worst slack in ps"
-set constrained [port_paths constrained]
-set moved [move_port_delays $port_range]
+set constrained [port_paths constrained $port_selections]
+
+# The range that each neighbour's ports meet: a later clock costs input setup
+# and output hold, an earlier one input hold and output setup.
+say "neighbours' range met at the reference, in ps"
+set met {}
+foreach {pattern range} $interfaces {
+  set ports [dict get $members $pattern]
+  set selections [list [list -from [lmap port $ports { expr {[get_property $port direction] eq "input" ? $port : [continue]} }]] \
+                       [list -to [lmap port $ports { expr {[get_property $port direction] eq "output" ? $port : [continue]} }]]]
+  set found [port_paths $pattern $selections]
+  set late {}
+  set early {}
+  foreach {check side} {setup in hold out} {
+    if {[dict exists $found $check $side]} { lappend late [dict get $found $check $side] }
+  }
+  foreach {check side} {hold in setup out} {
+    if {[dict exists $found $check $side]} { lappend early [dict get $found $check $side] }
+  }
+  set late [tcl::mathfunc::min {*}$late]
+  set early [tcl::mathfunc::min {*}$early]
+  say [format "  %-16s %3d ports  early %6.1f  late %6.1f  asked %g" $pattern [llength $ports] $early $late $range]
+  lappend figures [format "%s %.1f/%.1f" $pattern $early $late]
+}
+
+# each neighbour's delays moved by its range
+set all_delays $port_delays
+set moved 0
+foreach {pattern range} $interfaces {
+  set own {}
+  foreach call $all_delays {
+    lassign $call command words
+    set names [lmap port [lindex $words end] { expr {[string match $pattern [get_full_name $port]] ? $port : [continue]} }]
+    if {[llength $names]} {
+      lappend own [list $command [lreplace $words end end $names]]
+    }
+  }
+  set port_delays $own
+  incr moved [move_port_delays $range]
+}
+set port_delays $all_delays
 if {!$moved} {
   lappend failures "the constraints set no port delay to move"
 }
-set ranged [port_paths "+/-$port_range ps"]
+set least_range [tcl::mathfunc::min {*}[lmap {pattern range} $interfaces { set range }]]
+set ranged [port_paths "ranged" $port_selections]
 foreach check {setup hold} {
   set least [tcl::mathfunc::min {*}[dict values [dict get $ranged $check]]]
   lappend figures [format "ports %s %.1f" $check $least]
   foreach side {in out} {
     set shift [expr {[dict get $constrained $check $side] - [dict get $ranged $check $side]}]
-    if {$shift < $port_range - 0.5} {
-      lappend failures [format "moving the port delays by %g ps moved %s %s slack by only %.1f ps" \
-        $port_range $check $side $shift]
+    if {$shift < $least_range - 0.5} {
+      lappend failures [format "moving the port delays by at least %g ps moved %s %s slack by only %.1f ps" \
+        $least_range $check $side $shift]
     }
   }
   if {$least < 0} {
-    lappend failures [format "port %s slack %.1f ps with the neighbours' clock %g ps off" $check $least $port_range]
+    lappend failures [format "port %s slack %.1f ps with the neighbours' clocks at their ranges (%s)" \
+      $check $least $port_range]
   }
 }
 foreach delay {max min} selection $port_selections {
