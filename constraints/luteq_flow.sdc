@@ -21,30 +21,41 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# neighbours' clock range
+# The layout closes each port with its neighbour's port registers clocked up to this far before or
+# after the reference, so the flow widens every budget by it: maximum delays later and minimum delays
+# earlier. Sign-off's modes set case_mode and keep the budgets as specified. The router counts an output
+# about 27 ps worse than sign-off does, which the decisions' range allows for. The configuration inputs
+# leave almost no room between setup and hold for a range, and scan_en is held in both modes.
+array set neighbour_range {samples 50 decisions 55 config 0 scan 20}
+if {[info exists case_mode]} {
+  array set neighbour_range {samples 0 decisions 0 config 0 scan 0}
+}
+
 # samples from timing recovery
 set samples [get_ports {sample_data* sample_valid}]
-set_input_delay {*}$outside -max 280 $samples
-set_input_delay {*}$outside -min 0 $samples
+set_input_delay {*}$outside -max [expr {280 + $neighbour_range(samples)}] $samples
+set_input_delay {*}$outside -min [expr {-$neighbour_range(samples)}] $samples
 
 # decisions to the FEC
 set decisions [get_ports {decision_data* decision_valid}]
-set_output_delay {*}$outside -max 320 $decisions
-set_output_delay {*}$outside -min 0 $decisions
+set_output_delay {*}$outside -max [expr {320 + $neighbour_range(decisions)}] $decisions
+set_output_delay {*}$outside -min [expr {-$neighbour_range(decisions)}] $decisions
 
 # configuration streams
 set config_inputs [get_ports {config_in_data* config_in_valid config_out_ready}]
-set_input_delay {*}$outside -max 390 $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
+set_input_delay {*}$outside -max [expr {390 + $neighbour_range(config)}] $config_inputs
+set_input_delay {*}$outside -min [expr {-$neighbour_range(config)}] $config_inputs
 set config_outputs [get_ports {config_in_ready config_out_data* config_out_valid}]
-set_output_delay {*}$outside -max 390 $config_outputs
-set_output_delay {*}$outside -min 0 $config_outputs
+set_output_delay {*}$outside -max [expr {390 + $neighbour_range(config)}] $config_outputs
+set_output_delay {*}$outside -min [expr {-$neighbour_range(config)}] $config_outputs
 
 # scan
 # scan_en is static through capture, and shift is timed by the shift-mode sign-off at 10 ns
 set_input_delay {*}$outside -max [expr {0.2 * $period}] [get_ports scan_en]
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -max [expr {0.5 * $period + $neighbour_range(scan)}] [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -min [expr {-$neighbour_range(scan)}] [get_ports scan_in*]
 # Both sign-off modes hold scan_en by case analysis (0 in func, 1 in shift), so it switches only between
 # modes, and no path from it is timed in either. Its tree runs into every partition's scan muxes and
 # cannot settle in one functional cycle, so the layout's setup repair leaves it alone. The functional
@@ -52,8 +63,8 @@ set_input_delay {*}$outside -min 0 $scan_inputs
 if {![info exists case_mode]} {
   set_false_path -setup -from [get_ports scan_en]
 }
-set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {0.5 * $period + $neighbour_range(scan)}] [get_ports scan_out*]
+set_output_delay {*}$outside -min [expr {-$neighbour_range(scan)}] [get_ports scan_out*]
 
 # reset
 # rst_n is asynchronous and feeds only the two-stage synchroniser, so its path gets half a period
