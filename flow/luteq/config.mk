@@ -57,5 +57,5 @@ export CLOCK_TRUNK_LATE_DERATE = 1.05
 
 # placement: the target density follows the netlist, which is still growing
 export PLACE_DENSITY_LB_ADDON = 0.20
-# the lane's input and configuration registers are kept in strips by their pins
+# the sample registers are kept in a strip by their pins
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/port_registers.tcl
