@@ -129,7 +129,8 @@ clock-tree-flat: $(call check_ready,$(CLOCK_STAGE))
 timing_step = $(call check_step,scripts/flat_timing.tcl,$(TIMING_STAGE),$(CHECK_TOP) $(CHECK_PARTITIONS),$(2), \
   $(call check_sdc,$(CHECK_TOP),$(1)),$(CHECK_DIR)/flat/$(TIMING_STAGE)/$(1)_$(2), \
   MODE=$(1) IDEAL=$(call check_ideal,$(TIMING_STAGE)) PORT_RANGE='$(CHECK_PORT_RANGE)')
-CHECK_PORT_RANGE ?= 80
+# each neighbour's range as the integration notes state it, by port name
+CHECK_PORT_RANGE ?= sample_*=43 decision_*=80 config_*=2 scan_*=21
 
 flat-timing: $(call check_ready,$(TIMING_STAGE))
 	@mkdir -p $(CHECK_DIR)/flat/$(TIMING_STAGE)
