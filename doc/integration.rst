@@ -13,7 +13,16 @@ Insertion from the ``clk`` pin to any flop or SRAM is at most 650 ps, planned as
 Port timing
 -----------
 
-Port delays count from the mean clock arrival at the lane's port registers. The neighbours must clock their port registers within 6 ps before and 5 ps after that arrival. The range is derived from the port budgets in Design specification, section Timing budgets, and is checked by the flat timing run of the lane (``make flat-timing``).
+Port delays count from the mean clock arrival at the lane's port registers. Each neighbour must clock its port registers within the range below around that arrival. The ranges are derived from the port budgets in Design specification, section Timing budgets, and are checked by the flat timing run of the lane (``make flat-timing``).
+
+================= ===================== ===================
+Neighbour         Earliest              Latest
+================= ===================== ===================
+timing recovery   43 ps before          45 ps after
+FEC               80 ps before          80 ps after
+configuration     16 ps before          2 ps after
+scan              35 ps before          21 ps after
+================= ===================== ===================
 
 =========================================== ========= ================= =========== =======
 Ports                                       Direction Maximum delay     Minimum     Edge

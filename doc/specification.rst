@@ -306,18 +306,33 @@ Each side's share holds its own 21 ps of setup uncertainty. The top's 213 ps hol
 
 The top's port delays are fixed targets of the lane. They count from the mean clock arrival at the lane's port registers. The reference is the port register whose clock arrival, midway between early and late, lies nearest that mean at the corner being timed. A maximum delay counts from its late arrival and a minimum delay from its early one, with no credit for a common clock path.
 
-A neighbour whose port registers are clocked later than the reference by L moves every input's data later and every output's capture later, so input setup and output hold each lose L. A neighbour clocked earlier by E costs input hold and output setup E. The range that the ports meet is therefore bounded by the port slacks at the reference. The table gives the least slack of each kind from the top's sign-off (run grid_reinforced) and from flat timing (run port_reference), mode func. Shift mode has the same hold slacks and over 4.5 ns of setup.
+A neighbour whose port registers are clocked later than the reference by L moves every input's data later and every output's capture later, so input setup and output hold each lose L. A neighbour clocked earlier by E costs input hold and output setup E. The range that a neighbour's ports meet is therefore bounded by their port slacks at the reference.
 
-================================== =========== ======= =========== =======
-Port slack (ps)                    SS sign-off SS flat FF sign-off FF flat
-================================== =========== ======= =========== =======
-input setup (``config_in_data``)   +5.3        +11.6   +124.7      +129.2
-output hold                        +134.0      +138.4  +60.2       +65.3
-input hold (``config_out_ready``)  +18.2       +17.1   +9.9        +6.9
-output setup (``config_out_data``) +56.2       +54.2   +170.0      +175.5
-================================== =========== ======= =========== =======
+Inputs have far less room than outputs. Sign-off counts an input's setup from the reference's late arrival against the register's early one, and its hold from the reference's early arrival against the register's late one, so an input pays the clock's early-to-late spread twice: about 66 ps at SS and 37 ps at FF. An output is launched and captured on the same side and pays neither. Delay added at an input pin for hold at FF costs about 2.1 times as much at SS (the kit's ``BUFx2`` is 1.9 times slower, and the derates add 10%). An input with setup slack S at SS and hold slack H at FF can therefore meet no more than (S + 2.1 H) / 3.1 on both sides. The samples' 280 ps leave room for about 45 ps. The configuration inputs' 390 ps leave about 20 ps between the two ends, so the configuration stream cannot be given a useful range under these budgets.
 
-The least of input setup and output hold bounds L at 5 ps, set by ``config_in_data`` at SS. The least of input hold and output setup bounds E at 6 ps, set by ``config_out_ready`` at FF. The ports therefore meet a neighbour clock arrival from 6 ps before to 5 ps after the reference.
+The layout closes each neighbour's ports over a range of its own, with every flow budget widened by that range (samples 50 ps, decisions 55 ps, scan 20 ps, configuration none), and the sample registers are placed in a strip along the west edge by their pins. The router counts an output about 27 ps worse than sign-off, so the decisions' 55 ps in the flow stand for about 80 ps at sign-off. The table gives the least slack of each kind in flat timing, mode func, on the routed layout of run port_range. Shift mode has the same hold slacks and over 4.5 ns of setup.
+
+============================ ======== ======== ======== ========
+Port slack (ps)              SS early SS late  FF early FF late
+============================ ======== ======== ======== ========
+samples (timing recovery)    +82.9    +45.6    +43.1    +202.3
+decisions (FEC)              +94.3    +190.3   +233.1   +94.2
+configuration stream         +22.3    +2.8     +16.3    +79.5
+scan                         +67.3    +21.4    +35.4    +92.7
+============================ ======== ======== ======== ========
+
+Early is the least of input hold and output setup, and late the least of input setup and output hold. Each neighbour meets the least of its two corners on each side:
+
+================= ============ =========== ==============================================
+Neighbour         Earlier (ps) Later (ps)  Limited by
+================= ============ =========== ==============================================
+timing recovery   43           45          ``sample_data`` input hold at FF, setup at SS
+FEC               80           80          met with 14 ps to spare on either side
+configuration     16           2           ``config_out_ready`` hold at FF, ``config_in_data`` setup at SS
+scan              35           21          ``scan_in`` hold at FF, setup in mode func at SS
+================= ============ =========== ==============================================
+
+``rst_n`` is asynchronous and has no range.
 
 .. list-table::
    :header-rows: 1
