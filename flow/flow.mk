@@ -36,7 +36,7 @@ PNR_STAGES = \
   2_4_floorplan_pdn:2_3_floorplan_tapcell:PDN \
   3_1_place_gp_skip_io:2_floorplan: \
   3_2_place_iop:3_1_place_gp_skip_io: \
-  3_3_place_gp:3_2_place_iop:scan_stitch.tcl \
+  3_3_place_gp:3_2_place_iop:scan_stitch.tcl,port_registers.tcl \
   3_4_place_resized:3_3_place_gp: \
   3_5_place_dp:3_4_place_resized:place_repair.tcl \
   4_1_cts:3_place:cts_pre.tcl,cts_post.tcl,clock_nets.tcl \
