@@ -22,9 +22,18 @@ SUPPLY_PIN_LAYER = {"luteq_eq_wide": "M6", "luteq_eq_tall": "M5", "luteq_upd": "
 LOWEST_LAYER = "M2"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
-# clear rows in front of a macro's pin edge, in um, toward the next macro
-# and toward the die edge (the wide outline's end pairs face 12 um strips)
-PIN_CLEARANCE = {"luteq_eq_wide": (20.0, 11.0), "luteq_eq_tall": (14.0, 14.0), "luteq_upd": (4.0, 4.0)}
+# clear space in front of a macro's pin edge, in um, toward the next macro
+# and toward the die edge; the macro placer may move each copy by up to 8
+# sites (0.43 um) to put its pins on tracks, which every figure allows for
+# once a copy
+#   tall: A faces B's back across the 3.24 um pin strip and a 1.08 um row
+#   halo on either side (5.4 - 2 x 0.43 = 4.5), B faces the logic strip
+#   from 1.08 + 2 x 8.36 + 5.4 = 23.2 um to the inner edge at 53.5 um
+#   (30.3 - 0.43 = 29.8)
+#   wide: pairs of 2 x 8.36 um at two slice pitches of 18.65 um leave 20.58
+#   um between pairs (less 2 x 0.43 = 19.7) and 10.29 um at each end (9.8)
+PIN_CLEARANCE = {"luteq_eq_wide": (19.7, 9.8), "luteq_eq_tall": (4.5, 29.8), "luteq_upd": (4.0, 4.0)}
+MACRO_PLACER_STEPS = 8
 
 CHANNEL_LIMIT = 12.0
 SCAN_ENABLE_FANOUT = 64
@@ -37,9 +46,27 @@ ARM_SIDES = {
 EQ_PINS = [
     ("inner", ["update_*", "refresh_*", "clk", "boundary_prev_in*", "boundary_first_out*"]),
     ("far", ["boundary_last_out*", "boundary_next_in*"]),
-    ("outer", ["window_data*", "frame_advance", "tap_apply", "decision_*", "reg_*",
-               "rst_n", "eq_index*", "scan_*"]),
+    ("samples", ["window_data*", "frame_advance", "tap_apply", "decision_*", "reg_*",
+                 "rst_n", "eq_index*", "scan_*"]),
 ]
+
+# samples, decisions and control enter on the long edge that has no memory
+# between it and the logic: the tall columns stand at the outer edge, the
+# wide pairs at the inner edge
+SAMPLE_SIDE = {"luteq_eq_tall": "inner", "luteq_eq_wide": "outer"}
+MEMORY_SIDE = {"luteq_eq_tall": "outer", "luteq_eq_wide": "inner"}
+
+# start of the boundary pins, in um: from the slice 0 end along the inner
+# edge, and from the outer edge along the far end; the far end of one
+# outline faces the inner edge of the next beside its slice 0, so the two
+# offsets are swapped between the outlines, and at 30 um the tall outline's
+# far pins stand past both columns (23.2 um) in front of the logic strip
+BOUNDARY_OFFSET = {"luteq_eq_tall": (5.4, 30.0), "luteq_eq_wide": (30.0, 5.4)}
+BOUNDARY_PINS = 16
+BOUNDARY_BITS = 4
+# the pin spreader put the tall outline's near pins up to 0.7 um before
+# their span (run pin_keepout), among the update pins of slice 0
+BOUNDARY_SLACK = 1.0
 UPD_ARM_EDGE = ["W", "S", "E", "N"]
 TOP_PINS = [
     ("W", ["sample_*"]),
@@ -52,7 +79,8 @@ FLIPPED = {"N": False, "S": True, "FN": True, "FS": False,
            "W": None, "E": None, "FW": None, "FE": None}
 
 SETTINGS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-            "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "SCAN_CHAINS", "PLATFORM_DIR"]
+            "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "SCAN_CHAINS", "PLATFORM_DIR",
+            "PIN_LAYER_NORTH_SOUTH", "PIN_PITCH_TRACKS"]
 
 
 class Result:
@@ -83,14 +111,22 @@ def flow_settings(level, flow_home):
 
 def read_lefs(paths):
     masters = {}
+    pitches = {}
     for path in paths:
         name = None
         pin = None
+        layer = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
                 if not words:
                     continue
+                if not name and words[0] == "LAYER" and len(words) == 2:
+                    layer = words[1]
+                elif not name and layer and words[0] == "PITCH":
+                    pitches.setdefault(layer, float(words[1]))
+                elif not name and words[0] == "END" and words[1:] == [layer]:
+                    layer = None
                 if words[0] == "MACRO":
                     name = words[1]
                     masters[name] = {"class": "", "size": (0.0, 0.0), "pins": {}}
@@ -110,7 +146,7 @@ def read_lefs(paths):
                     pin = None
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
-    return masters
+    return masters, pitches
 
 
 def read_def(path):
@@ -268,7 +304,8 @@ def expected_pin_edges(level, pins):
         for side, patterns in EQ_PINS:
             for pin in pins:
                 if any(fnmatch.fnmatchcase(pin, p) for p in patterns):
-                    expected.setdefault(pin, ARM_SIDES[level][side])
+                    edge = ARM_SIDES[level][SAMPLE_SIDE[level] if side == "samples" else side]
+                    expected.setdefault(pin, edge)
     elif level == "luteq_upd":
         copy_width = {"update_valid": 10, "update_pattern": 100, "update_error": 90,
                       "refresh_valid": 1, "refresh_address": 7, "refresh_data": 64}
@@ -286,7 +323,7 @@ def expected_pin_edges(level, pins):
     return expected
 
 
-def check_pins(result, level, design):
+def check_pins(result, level, design, settings, pitches):
     units = design["units"]
     signals = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
     expected = expected_pin_edges(level, signals)
@@ -312,11 +349,27 @@ def check_pins(result, level, design):
         ok = clock is not None and abs(along(clock) - length / 2) <= slice_pitch / 2
         result.check(ok, "clock pin", f"clk at {along(clock or 0) / units:.1f} um along the inner edge "
                      f"of {length / units:.0f} um, wants the middle")
-        near = [along(places[p][1]) for p in signals
-                if p.startswith(("boundary_prev_in", "boundary_first_out")) and places[p][1] is not None]
-        ok = bool(near) and max(near) <= slice_pitch
-        result.check(ok, "boundary pins", "inputs from the previous arm and outputs to it lie within "
-                     f"{max(near or [0]) / units:.1f} um of the slice 0 end")
+        # the pin plan spreads the boundary pins over 16 pin pitches of the
+        # north and south edges' layer
+        pin_layer = settings["PIN_LAYER_NORTH_SOUTH"]
+        pitch = int(settings["PIN_PITCH_TRACKS"]) * pitches.get(pin_layer, 0.0)
+        span = BOUNDARY_PINS * pitch * units
+        if not span:
+            result.check(False, "boundary pins", f"no pitch for {pin_layer} in the technology LEF")
+        near_offset, far_offset = BOUNDARY_OFFSET[level]
+        groups = [("near", near_offset, ("boundary_prev_in", "boundary_first_out"), along),
+                  ("far", far_offset, ("boundary_last_out", "boundary_next_in"), lambda p: p)]
+        for group, offset, prefixes, measure in groups:
+            positions = [measure(places[p][1]) for p in signals
+                         if p.startswith(prefixes) and places[p][1] is not None]
+            low = (offset - BOUNDARY_SLACK) * units
+            high = (offset + BOUNDARY_SLACK) * units + span
+            ok = len(positions) == 2 * BOUNDARY_BITS and span > 0 and all(low <= p <= high for p in positions)
+            origin = "slice 0 end" if group == "near" else "outer edge"
+            result.check(ok, f"boundary pins, {group}",
+                         f"{len(positions)} pins at {min(positions or [0]) / units:.1f} to "
+                         f"{max(positions or [0]) / units:.1f} um from the {origin}, wants "
+                         f"{low / units:.1f} to {high / units:.1f}")
         misplaced = []
         for slice_index in range(10):
             positions = [along(places[p][1]) for p in signals
@@ -406,20 +459,50 @@ def check_macros(result, level, design, masters):
             toward = "E" if (box[0] + box[2]) / 2 < centre_x else "W"
             if facing[name] != toward:
                 rules.append(f"{name} faces {facing[name]}, away from the centre")
-        if level == "luteq_eq_tall":
-            inner = box[0] > min(b[0] for b in boxes.values())
-            if facing[name] != ("E" if inner else "W"):
-                rules.append(f"{name} in the {'inner' if inner else 'outer'} column faces {facing[name]}")
+        if level == "luteq_eq_tall" and facing[name] != ARM_SIDES[level]["inner"]:
+            column = "A" if name in outer_column(boxes) else "B"
+            rules.append(f"{name} in column {column} faces {facing[name]}, away from the inner edge")
     if level == "luteq_eq_wide":
         ordered = sorted(names, key=lambda n: boxes[n][0])
         for left, right in zip(ordered[0::2], ordered[1::2]):
             if not (facing[left] == "W" and facing[right] == "E" and boxes[right][0] - boxes[left][2] < units):
                 rules.append(f"{left} and {right} are not a back-to-back pair")
     result.check(not rules, "macro pin edges",
-                 f"every pin edge faces at least {PIN_CLEARANCE[level][0]:.0f} um of rows "
-                 f"({PIN_CLEARANCE[level][1]:.0f} um at the die edge)"
-                 + (" toward the centre" if level == "luteq_upd" else "")
+                 f"every pin edge has at least {PIN_CLEARANCE[level][0]:.1f} um clear in front "
+                 f"({PIN_CLEARANCE[level][1]:.1f} um to the die edge)"
+                 + {"luteq_upd": " toward the centre", "luteq_eq_tall": " toward the inner edge"}.get(level, "")
                  if not rules else "; ".join(rules[:4]))
+    if level in MEMORY_SIDE:
+        check_memory_edge(result, level, design, boxes)
+
+
+def outer_column(boxes):
+    # copies that overlap the westmost copy by more than half its width
+    outermost = min(boxes.values(), key=lambda box: box[0])
+    half = (outermost[2] - outermost[0]) / 2
+    return [n for n, box in boxes.items() if box[0] < outermost[0] + half]
+
+
+def check_memory_edge(result, level, design, boxes):
+    # the tall arm's column A and every copy of the wide arm stand flush
+    # against their edge, within the core margin and the macro placer's steps
+    units = design["units"]
+    die = design["die"]
+    core = core_box(design)
+    edge = ARM_SIDES[level][MEMORY_SIDE[level]]
+    index, sign, grid = {"W": (0, -1, design["site_width"]), "E": (2, 1, design["site_width"]),
+                         "S": (1, -1, design["row_height"]), "N": (3, 1, design["row_height"])}[edge]
+    core_edge = core[index] + (design["row_height"] if edge == "N" else 0)
+    limit = sign * (die[index] - core_edge) + MACRO_PLACER_STEPS * grid
+    names = outer_column(boxes) if level == "luteq_eq_tall" else list(boxes)
+    distance = {n: sign * (die[index] - boxes[n][index]) for n in names}
+    far = [f"{n} {distance[n] / units:.2f} um" for n in names if distance[n] > limit]
+    enough = len(names) == len(boxes) // 2 if level == "luteq_eq_tall" else True
+    what = "column A" if level == "luteq_eq_tall" else "every copy"
+    result.check(not far and enough, "memory edge",
+                 f"{what} ({len(names)} of {len(boxes)}) within {limit / units:.2f} um of the "
+                 f"{MEMORY_SIDE[level]} edge ({edge}), farthest "
+                 f"{max(distance.values()) / units:.2f} um" + (f"; too far: {', '.join(far[:3])}" if far else ""))
 
 
 def check_channels(result, design, masters, names):
@@ -612,7 +695,7 @@ def main():
     if missing:
         print(f"FAIL  {'libraries':<28} missing {', '.join(missing)}")
         return 1
-    masters = read_lefs(lefs + [p for p in vt_lefs if p not in lefs])
+    masters, pitches = read_lefs(lefs + [p for p in vt_lefs if p not in lefs])
     design = read_def(args.def_file)
     missing = sorted({e[0] for e in design["components"].values()} - set(masters))
     if missing:
@@ -624,7 +707,7 @@ def main():
     check_utilization(result, args.level, design, masters)
     check_keepouts(result, design, masters, settings)
     check_taps(result, design, masters)
-    check_pins(result, args.level, design)
+    check_pins(result, args.level, design, settings, pitches)
     check_macros(result, args.level, design, masters)
     check_layers(result, args.level, design, settings)
     check_scan(result, design, masters, settings)
