@@ -26,4 +26,39 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
   $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [lsort -unique $memories] \
   -halo $halo
-add_pdn_connect -grid memory -layers {M4 M5}
+# one cut on each crossing of a memory supply bar: a via of several cuts that
+# the strap only partly covers is drawn over the whole 96 nm bar, an even
+# multiple of the M4 width, and the kit's rule for 0.216 um straps fills the
+# bar too
+# V4 is blocked over the bars' last 0.1 um, where a via would stand 24 nm from
+# the signal pins on the memory's edge; the bar there is supply metal, so no
+# signal via can use it either
+set block [ord::get_db_block]
+set cut_layer [[ord::get_db_tech] findLayer V4]
+set bar_end [ord::microns_to_dbu 0.1]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach bar [$mpin getGeometry] {
+        if { [[$bar getTechLayer] getName] ne "M4" } {
+          continue
+        }
+        foreach {x1 x2} [list [$bar xMin] [expr { [$bar xMin] + $bar_end }] \
+            [expr { [$bar xMax] - $bar_end }] [$bar xMax]] {
+          set rect [odb::Rect $x1 [$bar yMin] $x2 [$bar yMax]]
+          [$inst getTransform] apply $rect
+          odb::dbObstruction_create $block $cut_layer [$rect xMin] [$rect yMin] \
+            [$rect xMax] [$rect yMax]
+        }
+      }
+    }
+  }
+}
+add_pdn_connect -grid memory -layers {M4 M5} -max_rows 1 -max_columns 1 \
+  -dont_use_vias {M5_M4widePWR.*}
