@@ -26,13 +26,12 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
   $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [lsort -unique $memories] \
   -halo $halo
-# one cut on each crossing of a memory supply bar: a via of several cuts that
-# the strap only partly covers is drawn over the whole 96 nm bar, an even
-# multiple of the M4 width, and the kit's rule for 0.216 um straps fills the
-# bar too
-# V4 is blocked over the bars' last 0.1 um, where a via would stand 24 nm from
-# the signal pins on the memory's edge; the bar there is supply metal, so no
-# signal via can use it either
+# one cut on each crossing of a memory supply bar, and none over the bars'
+# last 0.1 um: on the 0.216 um straps the kit's rule, and every generated via
+# of more than one cut, is drawn over the whole 96 nm bar (an even multiple of
+# the M4 width), and at a bar's end a via reaches 24 nm from the signal pins
+# at the memory's edge
+# the bar there is supply metal, so the V4 blockage costs no signal via
 set block [ord::get_db_block]
 set cut_layer [[ord::get_db_tech] findLayer V4]
 set bar_end [ord::microns_to_dbu 0.1]
