@@ -8,8 +8,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # half the equalizers' strap pitch, since the banks' clock buffers and the
-# memories' single V4 cuts set the drop here
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 1.488 -offset 1.5
+# memories' V4 cuts set the drop here
+# 0.312 um rather than 0.216: on a 0.216 um strap the kit's via rule, and every
+# generated via of more than one cut, covers the whole 96 nm memory bar
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 0.072 -pitch 1.488 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.608 -spacing 0.096 -pitch 2.7 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -26,11 +28,10 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
   $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [lsort -unique $memories] \
   -halo $halo
-# one cut on each crossing of a memory supply bar, and none over the bars'
-# last 0.1 um: on the 0.216 um straps the kit's rule, and every generated via
-# of more than one cut, is drawn over the whole 96 nm bar (an even multiple of
-# the M4 width), and at a bar's end a via reaches 24 nm from the signal pins
-# at the memory's edge
+# one row of cuts on each crossing of a memory supply bar, and none over the
+# bars' last 0.1 um: where a strap covers a bar only in part, the generated
+# via is drawn over the whole 96 nm bar (an even multiple of the M4 width) and
+# reaches 24 nm from the signal pins at the memory's edge
 # the bar there is supply metal, so the V4 blockage costs no signal via
 set block [ord::get_db_block]
 set cut_layer [[ord::get_db_tech] findLayer V4]
@@ -59,5 +60,5 @@ foreach inst [$block getInsts] {
     }
   }
 }
-add_pdn_connect -grid memory -layers {M4 M5} -max_rows 1 -max_columns 1 \
+add_pdn_connect -grid memory -layers {M4 M5} -max_rows 1 \
   -dont_use_vias {M5_M4widePWR.*}
