@@ -27,7 +27,9 @@ define_pdn_grid -name memory -voltage_domains CORE -macro -cells [lsort -unique 
 # bars' last 0.1 um: where a strap covers a bar only in part, the generated
 # via is drawn over the whole 96 nm bar (an even multiple of the M4 width) and
 # reaches 24 nm from the signal pins at the memory's edge
-# the bar there is supply metal, so the V4 blockage costs no signal via
+# the bar there is supply metal, so the V4 blockage costs no signal via; it
+# leaves the supply nets out, or the router counts the cut spacing from the
+# grid's next via to it (36 on the update partition)
 set block [ord::get_db_block]
 set cut_layer [[ord::get_db_tech] findLayer V4]
 set bar_end [ord::microns_to_dbu 0.1]
@@ -48,8 +50,9 @@ foreach inst [$block getInsts] {
             [expr { [$bar xMax] - $bar_end }] [$bar xMax]] {
           set rect [odb::Rect $x1 [$bar yMin] $x2 [$bar yMax]]
           [$inst getTransform] apply $rect
-          odb::dbObstruction_create $block $cut_layer [$rect xMin] [$rect yMin] \
-            [$rect xMax] [$rect yMax]
+          set blockage [odb::dbObstruction_create $block $cut_layer \
+            [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          $blockage setExceptPGNetsObstruction
         }
       }
     }
