@@ -31,4 +31,40 @@ set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
   $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 define_pdn_grid -name memory -voltage_domains CORE -macro -cells [lsort -unique $memories] \
   -halo $halo
-add_pdn_connect -grid memory -layers {M4 M5}
+# one row of cuts on each crossing of a memory supply bar, and none over the
+# bars' last 0.1 um: where a strap covers a bar only in part, the generated
+# via is drawn over the whole 96 nm bar (an even multiple of the M4 width) and
+# reaches 24 nm from the signal pins at the memory's edge
+# the bar there is supply metal, so the V4 blockage costs no signal via; it
+# leaves the supply nets out, or the router counts the cut spacing from the
+# grid's next via to it (36 on the update partition)
+set block [ord::get_db_block]
+set cut_layer [[ord::get_db_tech] findLayer V4]
+set bar_end [ord::microns_to_dbu 0.1]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach bar [$mpin getGeometry] {
+        if { [[$bar getTechLayer] getName] ne "M4" } {
+          continue
+        }
+        foreach {x1 x2} [list [$bar xMin] [expr { [$bar xMin] + $bar_end }] \
+            [expr { [$bar xMax] - $bar_end }] [$bar xMax]] {
+          set rect [odb::Rect $x1 [$bar yMin] $x2 [$bar yMax]]
+          [$inst getTransform] apply $rect
+          set blockage [odb::dbObstruction_create $block $cut_layer \
+            [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+          $blockage setExceptPGNetsObstruction
+        }
+      }
+    }
+  }
+}
+add_pdn_connect -grid memory -layers {M4 M5} -max_rows 1 \
+  -dont_use_vias {M5_M4widePWR.*}
