@@ -103,7 +103,10 @@ foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
   }
 }
 lappend spans [list [lindex $column end 1] [$die yMax]]
+# the blockages stop short of B's pin edge, since its end pins lie 48 nm
+# from the copies' corners and the router counts their spacing to a blockage
 set inner_right [tcl::mathfunc::max {*}[lmap inst $memories { [$inst getBBox] xMax }]]
+set inner_right [expr {$inner_right - round(0.1 * $dbu)}]
 foreach span $spans {
   foreach layer {M2 M4} {
     odb::dbObstruction_create $block [$tech findLayer $layer] $inner_x [lindex $span 0] \
