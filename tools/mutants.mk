@@ -1,0 +1,73 @@
+# equivalence of a mutated level with its RTL, for sign-off mutants that no test can reach
+# The mutation is applied to a copy of rtl/ outside the sources and synthesized with the level's own
+# script. The checker then proves that netlist against the reference of the mutated copy and against
+# the reference of the original RTL. Both jobs run in mode reset, whose claim holds from any two
+# power-ups, so the two references agree after the reset through the one netlist.
+# Where mutant_memory_NAME is set, the register files are read as their models rather than as boxes,
+# since a mutant that moves a memory's pins differs at the boxes' pins even where no output shows it.
+.PHONY: mutant-proofs
+
+MUTANT_BUILD   ?= build/mutants
+MUTANT_THREADS ?= 2
+
+# mutations, their level, and whether the memories are modelled
+MUTANT_PROOFS := sweep_cycle_bit5 sweep_compare_inverted bank2_read_enable
+mutant_level_sweep_cycle_bit5       := luteq_upd
+mutant_level_sweep_compare_inverted := luteq_upd
+mutant_level_bank2_read_enable      := luteq_upd
+mutant_level_request_valid_reset    := luteq_upd
+mutant_memory_sweep_cycle_bit5       :=
+mutant_memory_sweep_compare_inverted := 1
+mutant_memory_bank2_read_enable      := 1
+
+MEMORY_MODELS := rtl/sram/fakeregfile_128x64.sv rtl/sram/fakeregfile_64x64.sv
+
+mutant_sources = $(call rtl_files,$(2)) $(if $(mutant_memory_$(1)),$(MEMORY_MODELS))
+mutant_liberty = $(SLOW_LIBERTY) $(if $(mutant_memory_$(1)),,$(MACRO_LIBERTY))
+
+# $(1) mutation, $(2) job folder, $(3) golden reference, $(4) top module
+define mutant_job
+	rm -rf $(2)
+	mkdir -p $(2)/in
+	cp $(3) $(2)/in/golden.v
+	cp $(3).boxes $(2)/in/golden.v.boxes
+	cp $(MUTANT_BUILD)/$(1)/synth/synth.v $(2)/in/synth.v
+	cp -rl $(MUTANT_BUILD)/$(1)/synth/stages $(2)/in/stages
+	sed -e 's|@TOP@|$(4)|g' -e 's|@THREADS@|$(MUTANT_THREADS)|' \
+	  -e "s|@LIBERTY@|$(foreach liberty,$(call mutant_liberty,$(1)),'$(liberty)',)|" -e 's|,\]|]|' \
+	  tools/eqcheck_mutant.yaml > $(2)/job.yaml
+	@start=$$(date +%s); \
+	cd "$$(realpath $(2))" && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	grep -h 'Verdict' run.log; \
+	echo "$(2): $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+endef
+
+# $(1) mutation
+define mutant_proof
+	tests/mutants/apply.sh $(1) $(MUTANT_BUILD)/$(1)/copy
+	cp -r constraints $(MUTANT_BUILD)/$(1)/copy/constraints
+	rm -rf $(MUTANT_BUILD)/$(1)/synth $(MUTANT_BUILD)/$(1)/ref
+	mkdir -p $(MUTANT_BUILD)/$(1)/synth $(MUTANT_BUILD)/$(1)/ref
+	cd $(MUTANT_BUILD)/$(1)/copy && \
+	SYNTH_TOP='$(mutant_level_$(1))' SYNTH_SOURCES='$(call mutant_sources,$(1),$(mutant_level_$(1)))' \
+	SYNTH_BLACKBOXES='' SYNTH_SDC='constraints/$(call sdc_name,$(mutant_level_$(1)))_func.sdc' \
+	SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_OUT='$(CURDIR)/$(MUTANT_BUILD)/$(1)/synth' SYNTH_THREADS='$(MUTANT_THREADS)' \
+	SYNTH_LIBERTY='$(call mutant_liberty,$(1))' SYNTH_LEF='$(LEF_FILES)' \
+	SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
+	SYNTH_DERATE='$(SYNTH_DERATE)' $(SYNTH) $(CURDIR)/tools/synth.tcl > ../synth/synth.log 2>&1
+	$(SYNTH) ref --top $(mutant_level_$(1)) $(foreach liberty,$(call mutant_liberty,$(1)),--lib $(liberty)) \
+	  --findings $(MUTANT_BUILD)/$(1)/ref/original.findings -o $(MUTANT_BUILD)/$(1)/ref/original.v \
+	  $(call mutant_sources,$(1),$(mutant_level_$(1))) > $(MUTANT_BUILD)/$(1)/ref/original.log 2>&1
+	cd $(MUTANT_BUILD)/$(1)/copy && $(SYNTH) ref --top $(mutant_level_$(1)) \
+	  $(foreach liberty,$(call mutant_liberty,$(1)),--lib $(liberty)) --findings ../ref/mutant.findings \
+	  -o ../ref/mutant.v $(call mutant_sources,$(1),$(mutant_level_$(1))) > ../ref/mutant.log 2>&1
+	$(call mutant_job,$(1),$(MUTANT_BUILD)/$(1)/synthesis,$(MUTANT_BUILD)/$(1)/ref/mutant.v,$(mutant_level_$(1)))
+	$(call mutant_job,$(1),$(MUTANT_BUILD)/$(1)/original,$(MUTANT_BUILD)/$(1)/ref/original.v,$(mutant_level_$(1)))
+endef
+
+# request_valid_reset is caught by a partition bench, and its job must end not equivalent
+$(addprefix mutant-proof-,$(MUTANT_PROOFS) request_valid_reset): mutant-proof-%:
+	$(call mutant_proof,$*)
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
