@@ -10,18 +10,127 @@ Survivor                                                                Outcome
 ======================================================================= ===============================================
 a Booth row of tap 8 in slice 0 of EQ1, bit 5 stuck at 0                killed by ``tap_codes`` (decision of symbol 10)
 Booth recoding of active tap 1 in EQ1, ``~two`` stuck at 1              killed by ``tap_codes`` (active tap readback)
-sweep compare ``cycle < 64`` with ``cycle[5]`` inverted                 equivalent, see below
+sweep compare ``cycle < 64`` with ``cycle[5]`` inverted                 proved equivalent, see below
 tap write enable of EQ2 with ``request_valid & request_write`` inverted killed by ``tap_codes`` (shadow tap 6 readback)
 ======================================================================= ===============================================
 
-The sweep counter is 7 bits wide, and ``cycle < 64`` is exactly ``cycle[6] == 0``, so inverting bit 5 gives the same value for all 128 counts. The banks are written in the same cycles with the same words under any input.
+The sweep counter is 7 bits wide, and ``cycle < 64`` is exactly ``cycle[6] == 0``, so inverting bit 5 gives the same value for all 128 counts. The banks are written in the same cycles with the same words under any input. The equivalence checker proves this at the ports of ``luteq_upd`` (section Survivors of run grid_reinforced).
 
 ``tap_codes`` applies eight tap sets whose codes (-128, 127, 22, 35, 73, -75, -37, -20) give every Booth digit every triplet at every tap, with random full-range samples, half the sets applied in traffic and half during an idle with refused tap writes, and reads back entries, step, counters and the shadow and active taps of every equalizer after each set. It checks its own stimulus (every triplet used for at least 100 frames at every tap, at least 36 BUSY answers).
 
-Equalizer level, run in a fresh clone before ``tap_codes`` existed: 23 of 30 (``luteq_eq_wide``) and 22 of 30 (``luteq_eq_tall``) caught, against a bar of 85%. The survivors sat in the Booth rows and the compressor tree, where a single-bit fault seldom moves a decision. With ``tap_codes`` the ``luteq_eq_wide`` draw passes both bars, with one control survivor left: the reset term of slice 0's stage enable (``advance | ~reset_n`` with ``~reset_n`` stuck at 0). Reading the RTL suggests that it has no effect at the ports, because the stage valids are cleared elsewhere and the history that the first frame reads is qualified by them, so the uncleared data registers are overwritten before a frame that uses them leaves. That was reasoned, not proved, and the mutant stands as a survivor.
+Equalizer level, run in a fresh clone before ``tap_codes`` existed: 23 of 30 (``luteq_eq_wide``) and 22 of 30 (``luteq_eq_tall``) caught, against a bar of 85%. The survivors sat in the Booth rows and the compressor tree, where a single-bit fault seldom moves a decision. With ``tap_codes`` the ``luteq_eq_wide`` draw passes both bars, with one control survivor left: the reset term of slice 0's stage enable (``advance | ~reset_n`` with ``~reset_n`` stuck at 0). Reading the RTL suggests that it has no effect at the ports, because the stage valids are cleared elsewhere and the history that the first frame reads is qualified by them, so the uncleared data registers are overwritten before a frame that uses them leaves. That was reasoned, not proved, and it holds only for the decisions and updates that their valids qualify. The boundary outputs show the difference, and a partition bench now catches the mutant there (section Survivors of run grid_reinforced).
 
-The ``luteq_eq_tall`` draw with ``tap_codes`` also passes both bars. Besides the same control survivor, it leaves ``eq_index[1]`` stuck at 0 in ``eq_index == 3``. The tall outline holds EQ0 and EQ2, whose ties are 0 and 2, and neither equals 3 with or without bit 1, so this mutant changes nothing in either instance.
+The ``luteq_eq_tall`` draw with ``tap_codes`` also passes both bars. Besides the same control survivor, it leaves ``eq_index[1]`` stuck at 0 in ``eq_index == 3``. The tall outline holds EQ0 and EQ2, whose ties are 0 and 2, and neither equals 3 with or without bit 1, so this mutant changes nothing in either instance. It does change the level at ``eq_index`` = 3, where a partition bench catches it.
 
 The tall draw on the layouts of run ``grid_reinforced`` left a third survivor, an input of the ``a & c`` term of layer 1, column 8, full adder 4 of slice 0's partial-product compressor (``rtl/luteq_eq_compress.sv`` line 55) stuck at 1. That input is bit 8 of the tap offset that the Booth rows' negative digits add (32 plus 4 to the power of the digit for each negative digit), and every earlier tap set, ``tap_codes`` among them, gave an offset with bit 8 set, under which the stuck input changes nothing. The ``tap_offset`` test applies two tap sets with offsets of 91 and 99 (``{32, -6, 48, -12, 6, 0, -4, 2, 0}`` and ``{40, -10, 56, -16, 8, -6, 4, -2, 1}``) for 300 cycles each of random traffic. With a first tap of 32 the adder's input b is always 0, and with a second tap of -6 its input c is 1 for about half the samples, so a wrong carry adds 512 to the sum and moves y by 8. The test fails if an offset has bit 8 set or if a set judges fewer than 200 frames of symbols.
 
 With it, the tall level's bench, coverage and mutants (``signoff run signoff/luteq_eq_tall.toml --only lock,design,bench,coverage,mutants -j 2`` in a separate folder) pass, the survivor is caught by ``test=tap_offset``, and the level catches 29 of 30 and 19 of 20. With the stuck input applied by hand to a copy of the RTL, ``tap_offset`` fails at cycle 226 on a decision that differs from the model's. The check that the test's offsets keep bit 8 low was seen to fail on a ``tap_codes`` set. The guard on the number of judged symbols was not seen to fail.
+
+Survivors of run grid_reinforced
+--------------------------------
+
+The whole sign-off runs of run ``grid_reinforced`` left nine survivors over the four levels. The lane testbench cannot catch any of them within the specification. Each one changes a partition only at port values that the top never applies, or at an output that the top reads only in qualified cycles, or at no port at all. Two partition benches and a set of equivalence jobs answer them (run ``mutant_proofs``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and number
+     - Mutant
+     - Outcome
+     - Evidence
+   * - ``luteq_upd`` 23
+     - bank 7's ``modify_select_last`` without its reset (``luteq_upd_bank.sv`` line 102)
+     - caught at the partition's ports by ``upd_ports_tb +test=short_reset``
+     - cycle 440 (partition cycle 244): pattern 007 holds mean 3f0000 hits 0000 after the sweep
+   * - ``luteq_upd`` 100
+     - sweep write with ``cycle < 64`` inverted (``luteq_upd_sweep.sv`` line 29)
+     - open, the proof is undecided
+     - INCONCLUSIVE (exit 2) after 1771 s, no relation between the registers found
+   * - ``luteq_upd`` 102
+     - ``request_valid`` without its reset (``luteq_upd_registers.sv`` line 75)
+     - caught at the partition's ports by ``upd_ports_tb +test=sweep_request``
+     - cycle 153 (partition cycle 148): 1 responses to requests made in the sweep
+   * - ``luteq_upd`` 105
+     - bank 2's read enable with ``take_update | take_refresh`` stuck at 1 (``luteq_upd_crossbar.sv`` line 31)
+     - open, the proof is undecided
+     - INCONCLUSIVE (exit 2) after 1200 s with every register file modelled, and after 1715 s with bank 2's alone
+   * - ``luteq_eq_wide`` 108, ``luteq_eq_tall`` 108
+     - slice 0's stage enable with ``~reset_n`` stuck at 0 (``luteq_eq_advance.sv`` line 21)
+     - caught at the partition's ports by ``eq_ports_tb +test=boundary_reset``, in both draws
+     - cycle 174: luteq_eq_tall boundary outputs 1000 1010 after a reset of eight cycles, not 1010 (the same line for ``luteq_eq_wide``)
+   * - ``luteq_eq_tall`` 10
+     - ``eq_index[1]`` stuck at 0 in ``eq_index == 3`` (``luteq_eq.sv`` line 91)
+     - caught at ``eq_index`` = 3 by ``eq_ports_tb +eq_index=3``
+     - cycle 156: luteq_eq_tall frame 0: slice 9 pattern 001, later pair 0010 expected
+   * - ``luteq_eq_tall`` 2
+     - compressor input stuck at 1 (``luteq_eq_compress.sv`` line 55)
+     - caught by ``tap_offset`` in the lane bench
+     - see the paragraphs above
+   * - ``luteq`` 19
+     - ``u_upd``'s sweep compare with ``cycle[5]`` inverted (``luteq_upd_sweep.sv`` line 29)
+     - proved equivalent at the ports of ``luteq_upd``, which stands as ``u_upd`` at the top
+     - EQUIVALENT (exit 0) in both jobs, 32 s and 31 s
+
+Every mutation is kept as a patch in ``tests/mutants``, and ``tests/mutants/apply.sh`` writes a copy of ``rtl/`` with one of them applied, outside the sources. Each evidence line above comes from a mutated copy. On the unmutated RTL every run of both benches passes, and on each mutated copy only the run named in the table fails.
+
+Partition benches
+~~~~~~~~~~~~~~~~~
+
+``tests/ports/upd_ports_tb.sv`` drives ``luteq_upd`` alone, and ``tests/ports/eq_ports_tb.sv`` drives ``luteq_eq_tall`` and ``luteq_eq_wide`` side by side on the same inputs. They check the behaviour that the specification gives at the partitions' ports, and neither uses the reference model. ``make -f Makefile -f tests/ports/ports.mk ports`` runs all seven runs with the four-state simulator, and ``PORTS_RTL`` points the sources at a mutated copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Port values outside the lane's use
+   * - ``upd_ports_tb``, ``short_reset``
+     - a preload of pattern 017 whose write falls in a reset of one cycle, then every entry zero after the sweep
+     - a reset of one cycle at the partition's ``rst_n``
+   * - ``upd_ports_tb``, ``sweep_request``
+     - no response to register reads in sweep cycles 0, 1, 63, 64, 126 and 127, then the step reads 6, and 9 after a write
+     - a request while the partition sweeps
+   * - ``eq_ports_tb``, ``eq_index`` 0 to 3
+     - the neighbours' decisions in the patterns of slices 0, 1, 8 and 9 for 200 frames, of frame k, k-1 or k+1
+     - ``eq_index`` = 1 and 3 on the tall draw, 0 and 2 on the wide one
+   * - ``eq_ports_tb``, ``boundary_reset``
+     - boundary outputs 1010 in each of 100 cycles after a reset of eight cycles with zero windows
+     - none
+
+The specification asks for a pulse on the lane's ``rst_n`` with at least two rising edges, so every partition sees its reset for two cycles or more. With two cycles the register of mutant 23 is cleared in the second one, because ``modify_write`` is already low then, so at the top the mutant changes nothing. In the same way the top's register bus is held in reset through the sweep that the update partition runs, so mutant 102 never sees a request in the last sweep cycle. Mutant 108 changes port values that the lane does produce. After a reset, slice 0 keeps the tentative decision of the last frame before it at ``boundary_first_out[1:0]``, where the unmutated slice shows that of an all-zero frame. The neighbour samples that output only at an advance, once the next frame has reached E5, so the lane's decisions do not change and the lane bench cannot see it.
+
+The sign-off mutant check runs the lane bench alone, and no level's configuration names these benches, so the next sign-off draw will list the same survivors again. The lane bench and the test lists of ``design.json`` and ``designs/*.json`` are unchanged, so no level's bench, coverage or mutants were run again.
+
+Equivalence jobs
+~~~~~~~~~~~~~~~~
+
+``make -f Makefile -f tools/mutants.mk mutant-proofs`` applies a mutation to a copy, synthesizes the copy with the level's own synthesis script and proves the netlist twice, against the reference of the mutated copy and against the reference of the original RTL. Both jobs run in mode reset, which holds from any two power-ups after ``rst_n`` has been low for two cycles and leaves the reset free after that, so resets of any length later in the run are covered. Two passes relate the two references through the one netlist. The register files are compared at their pins, or read as their models where a mutant moves their pins.
+
+Mutant 19 passes both jobs with the register files as boxes:
+
+::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free
+  (not paired one to one), assuming the run starts from a reset, 2 ticks of clk: rst_n=0; ...; boxes, compared
+  at their pins alone: 16; the control rule is a best-effort guard, no clock-crossing sign-off
+
+The same flow on mutant 102, which the partition bench catches, ends ``NOT-EQUIVALENT (exit 1)`` after 326 s with the difference at ``reg_response_valid``, so a job can fail.
+
+Mutant 100 moves the sweep's writes from cycles 0 to 63 into cycles 64 to 127, so with the register files as boxes the claim is false at their write pins. With all sixteen files read as their models the checker found no relation between the registers within its budget:
+
+::
+
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1769 s;
+  no-proof no relation between the registers was found
+
+Mutant 105 reads bank 2's file in every cycle, where the RTL reads it only for an operation, so again the boxes' pins differ. The job ran out of its 1200 s budget with every file modelled, and after 1715 s with bank 2's file modelled and the others as boxes it gave the verdict above. For the second run, ``tests/mutants/bank2_memory_model.patch`` was applied to both copies, so that bank 2's ``luteq_sram_64x64`` instantiates the register file's model under another name. Both mutants stay open. By reading the RTL, the core is held in reset through the whole sweep and both versions of mutant 100 write zero words, since the load stage is set and the stages are zero in reset, so the banks agree from cycle 128. For mutant 105, every use of bank 2's read data after a cycle with no operation is masked: the entry reaches the register bus only with ``entry_access``, the refresh only with ``entry_refresh``, the bank only with ``modify_write`` or the sweep, and the forwarding paths only with ``last_write`` or ``modify_write``. Neither argument was proved.
+
+Not checked
+~~~~~~~~~~~
+
+- Mutant 23 was not proved under the specification's reset of two cycles or more, and mutant 102 was not proved under the top's register bus. Both are caught at the partition's ports, at values that the lane never applies.
+- The benches' checks of their own stimulus (200 frames compared in each draw, at least 200 frames whose neighbour decisions change, six requests in the sweep, partition cycle 0 after the short reset) were not seen to fail.
+- The partition benches ran in the four-state simulator for the table above. Both also pass every run in Verilator on the unmutated RTL, where no mutant was run.
+- The mutants were applied by hand as the sign-off check describes them, with a parameter that selects the one instance where the check mutates a single bank or slice. The sign-off check's own mutated netlist was not used.
+- The jobs of mutants 100 and 105 ran by hand, with the steps and job keys of ``tools/mutants.mk`` but budgets of 1200 to 1800 s and one or two threads, before that include was written. The include was run on mutants 19 and 102 alone, and its default budget of 3600 s was not tried on 100 and 105. Their synthesis read no timing constraints, so those netlists were built for area, which the claim does not depend on.
+- Neither ``tests/ports/ports.mk`` nor ``tools/mutants.mk`` is included by the top ``Makefile``, so both are run with ``make -f``, and continuous integration runs neither.
