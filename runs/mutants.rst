@@ -45,7 +45,7 @@ The whole sign-off runs of run ``grid_reinforced`` left nine survivors over the 
    * - ``luteq_upd`` 100
      - sweep write with ``cycle < 64`` inverted (``luteq_upd_sweep.sv`` line 29)
      - open, the proof is undecided
-     - INCONCLUSIVE (exit 2) after 1771 s, no relation between the registers found
+     - undecided (exit 2) after 1771 s
    * - ``luteq_upd`` 102
      - ``request_valid`` without its reset (``luteq_upd_registers.sv`` line 75)
      - caught at the partition's ports by ``upd_ports_tb +test=sweep_request``
@@ -53,7 +53,7 @@ The whole sign-off runs of run ``grid_reinforced`` left nine survivors over the 
    * - ``luteq_upd`` 105
      - bank 2's read enable with ``take_update | take_refresh`` stuck at 1 (``luteq_upd_crossbar.sv`` line 31)
      - open, the proof is undecided
-     - INCONCLUSIVE (exit 2) after 1200 s with every register file modelled, and after 1715 s with bank 2's alone
+     - undecided (exit 2) after 1200 s with every register file modelled, and after 1715 s with bank 2's alone
    * - ``luteq_eq_wide`` 108, ``luteq_eq_tall`` 108
      - slice 0's stage enable with ``~reset_n`` stuck at 0 (``luteq_eq_advance.sv`` line 21)
      - caught at the partition's ports by ``eq_ports_tb +test=boundary_reset``, in both draws
@@ -69,7 +69,7 @@ The whole sign-off runs of run ``grid_reinforced`` left nine survivors over the 
    * - ``luteq`` 19
      - ``u_upd``'s sweep compare with ``cycle[5]`` inverted (``luteq_upd_sweep.sv`` line 29)
      - proved equivalent at the ports of ``luteq_upd``, which stands as ``u_upd`` at the top
-     - EQUIVALENT (exit 0) in both jobs, 32 s and 31 s
+     - equivalent (exit 0) in both jobs, 32 s and 31 s
 
 Every mutation is kept as a patch in ``tests/mutants``, and ``tests/mutants/apply.sh`` writes a copy of ``rtl/`` with one of them applied, outside the sources. Each evidence line above comes from a mutated copy. On the unmutated RTL every run of both benches passes, and on each mutated copy only the run named in the table fails.
 
@@ -104,26 +104,13 @@ The sign-off mutant check runs the lane bench alone, and no level's configuratio
 Equivalence jobs
 ~~~~~~~~~~~~~~~~
 
-``make -f Makefile -f tools/mutants.mk mutant-proofs`` applies a mutation to a copy, synthesizes the copy with the level's own synthesis script and proves the netlist twice, against the reference of the mutated copy and against the reference of the original RTL. Both jobs run in mode reset, which holds from any two power-ups after ``rst_n`` has been low for two cycles and leaves the reset free after that, so resets of any length later in the run are covered. Two passes relate the two references through the one netlist. The register files are compared at their pins, or read as their models where a mutant moves their pins.
+``make -f Makefile -f tools/mutants.mk mutant-proofs`` applies a mutation to a copy, synthesizes the copy with the level's own synthesis script and proves the netlist twice, against the reference of the mutated copy and against the reference of the original RTL. Both jobs are sequential checks from reset. Their claim holds from any two power-ups after ``rst_n`` has been low for two cycles, and the reset input is free after that, so resets of any length later in the run are covered. Two passes relate the two references through the one netlist. The register files are compared at their pins, or read as their models where a mutant moves their pins. The checker's verdict lines of every job below are kept in ``tools/logs/mutant_proofs.log``.
 
-Mutant 19 passes both jobs with the register files as boxes:
+Mutant 19 passes both jobs with the sixteen register files compared at their pins. The same flow on mutant 102, which the partition bench catches, ends not equivalent (exit 1) after 326 s, with the difference at ``reg_response_valid``, so a job can fail.
 
-::
+Mutant 100 moves the sweep's writes from cycles 0 to 63 into cycles 64 to 127, so with the register files compared at their pins the claim is false at their write pins. With all sixteen files read as their models, the checker found no relation between the registers of the two designs within its budget of 1800 s and ended undecided.
 
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, with registers free
-  (not paired one to one), assuming the run starts from a reset, 2 ticks of clk: rst_n=0; ...; boxes, compared
-  at their pins alone: 16; the control rule is a best-effort guard, no clock-crossing sign-off
-
-The same flow on mutant 102, which the partition bench catches, ends ``NOT-EQUIVALENT (exit 1)`` after 326 s with the difference at ``reg_response_valid``, so a job can fail.
-
-Mutant 100 moves the sweep's writes from cycles 0 to 63 into cycles 64 to 127, so with the register files as boxes the claim is false at their write pins. With all sixteen files read as their models the checker found no relation between the registers within its budget:
-
-::
-
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1769 s;
-  no-proof no relation between the registers was found
-
-Mutant 105 reads bank 2's file in every cycle, where the RTL reads it only for an operation, so again the boxes' pins differ. The job ran out of its 1200 s budget with every file modelled, and after 1715 s with bank 2's file modelled and the others as boxes it gave the verdict above. For the second run, ``tests/mutants/bank2_memory_model.patch`` was applied to both copies, so that bank 2's ``luteq_sram_64x64`` instantiates the register file's model under another name. Both mutants stay open. By reading the RTL, the core is held in reset through the whole sweep and both versions of mutant 100 write zero words, since the load stage is set and the stages are zero in reset, so the banks agree from cycle 128. For mutant 105, every use of bank 2's read data after a cycle with no operation is masked: the entry reaches the register bus only with ``entry_access``, the refresh only with ``entry_refresh``, the bank only with ``modify_write`` or the sweep, and the forwarding paths only with ``last_write`` or ``modify_write``. Neither argument was proved.
+Mutant 105 reads bank 2's file in every cycle, where the RTL reads it only for an operation, so again the boxes' pins differ. The job ran out of its 1200 s budget with every file modelled, and after 1715 s with bank 2's file modelled and the others compared at their pins it ended undecided, as for mutant 100. An earlier run of 900 s from power-up, without the reset, ended undecided too. For the second run, ``tests/mutants/bank2_memory_model.patch`` was applied to both copies, so that bank 2's ``luteq_sram_64x64`` instantiates the register file's model under another name. Both mutants stay open. By reading the RTL, the core is held in reset through the whole sweep and both versions of mutant 100 write zero words, since the load stage is set and the stages are zero in reset, so the banks agree from cycle 128. For mutant 105, every use of bank 2's read data after a cycle with no operation is masked: the entry reaches the register bus only with ``entry_access``, the refresh only with ``entry_refresh``, the bank only with ``modify_write`` or the sweep, and the forwarding paths only with ``last_write`` or ``modify_write``. Neither argument was proved.
 
 Not checked
 ~~~~~~~~~~~
@@ -132,5 +119,5 @@ Not checked
 - The benches' checks of their own stimulus (200 frames compared in each draw, at least 200 frames whose neighbour decisions change, six requests in the sweep, partition cycle 0 after the short reset) were not seen to fail.
 - The partition benches ran in the four-state simulator for the table above. Both also pass every run in Verilator on the unmutated RTL, where no mutant was run.
 - The mutants were applied by hand as the sign-off check describes them, with a parameter that selects the one instance where the check mutates a single bank or slice. The sign-off check's own mutated netlist was not used.
-- The jobs of mutants 100 and 105 ran by hand, with the steps and job keys of ``tools/mutants.mk`` but budgets of 1200 to 1800 s and one or two threads, before that include was written. The include was run on mutants 19 and 102 alone, and its default budget of 3600 s was not tried on 100 and 105. Their synthesis read no timing constraints, so those netlists were built for area, which the claim does not depend on.
+- The jobs of mutants 100 and 105 ran by hand, with the steps and settings of ``tools/mutants.mk`` but budgets of 900 to 1800 s and one or two threads, before that include was written. Only the job against the original RTL was run for them. The include was run on mutants 19 and 102 alone, and its default budget of 3600 s was not tried on 100 and 105. Their synthesis read no timing constraints, so those netlists were built for area, which the claim does not depend on.
 - Neither ``tests/ports/ports.mk`` nor ``tools/mutants.mk`` is included by the top ``Makefile``, so both are run with ``make -f``, and continuous integration runs neither.
