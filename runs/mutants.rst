@@ -29,7 +29,7 @@ With it, the tall level's bench, coverage and mutants (``signoff run signoff/lut
 Survivors of run grid_reinforced
 --------------------------------
 
-The whole sign-off runs of run ``grid_reinforced`` left nine survivors over the four levels. The lane testbench cannot catch any of them within the specification. Each one changes a partition only at port values that the top never applies, or at an output that the top reads only in qualified cycles, or at no port at all. Two partition benches and a set of equivalence jobs answer them (run ``mutant_proofs``).
+The whole sign-off runs of run ``grid_reinforced`` left nine survivors over the four levels. The lane testbench now catches the compressor input of the tall draw with ``tap_offset``, and it cannot catch the other eight within the specification. Each of those changes a partition only at port values that the top never applies, or at an output that the top reads only in qualified cycles, or at no port at all. Two partition benches and a set of equivalence jobs answer them (run ``mutant_proofs``).
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +99,7 @@ Partition benches
 
 The specification asks for a pulse on the lane's ``rst_n`` with at least two rising edges, so every partition sees its reset for two cycles or more. With two cycles the register of mutant 23 is cleared in the second one, because ``modify_write`` is already low then, so at the top the mutant changes nothing. In the same way the top's register bus is held in reset through the sweep that the update partition runs, so mutant 102 never sees a request in the last sweep cycle. Mutant 108 changes port values that the lane does produce. After a reset, slice 0 keeps the tentative decision of the last frame before it at ``boundary_first_out[1:0]``, where the unmutated slice shows that of an all-zero frame. The neighbour samples that output only at an advance, once the next frame has reached E5, so the lane's decisions do not change and the lane bench cannot see it.
 
-The sign-off mutant check runs the lane bench alone, and no level's configuration names these benches, so the next sign-off draw will list the same survivors again. The lane bench and the test lists of ``design.json`` and ``designs/*.json`` are unchanged, so no level's bench, coverage or mutants were run again.
+The sign-off mutant check runs the lane bench alone, and no level's configuration names these benches, so the next sign-off draw will list those eight as survivors again. The lane bench and the test lists of ``design.json`` and ``designs/*.json`` are unchanged, so no level's bench, coverage or mutants were run again.
 
 Equivalence jobs
 ~~~~~~~~~~~~~~~~
