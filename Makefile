@@ -5,6 +5,8 @@ include tools/tools.mk
 -include model/model.mk
 -include tests/latency/latency.mk
 -include tests/netsim.mk
+-include tests/ports/ports.mk
+-include tools/mutants.mk
 -include scripts/checks.mk
 
 SHELL := /bin/bash

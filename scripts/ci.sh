@@ -35,6 +35,7 @@ partitions="luteq_eq_wide luteq_eq_tall luteq_upd"
 step file_lists make check-files
 step model_tests make model-test
 step update_latency make latency
+step port_benches make ports
 
 # synthesis of every level, side by side
 for level in $levels; do
