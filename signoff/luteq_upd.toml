@@ -58,6 +58,13 @@ model = ["rtl/sram/fakeregfile_64x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/sram/fakeregfile_128x64.sv"]
 
+# the partition alone, at port values that the lane never applies: a
+# one-cycle reset and a register read in the sweep's last cycle
+[[extra_bench]]
+top = "upd_ports_tb"
+files = ["tests/ports/upd_ports_tb.sv"]
+plusargs = ["+test=sweep_request", "+test=short_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
