@@ -6,6 +6,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clearance [expr {round(0.1 * $dbu)}]
+# a strap that ends within 0.3 um of a pin's end leaves the pin's escape
+# wire a corner-spacing fault against its end (a channel's first M6 strap
+# can lie 0.17 um from the edge), so its end is cut back as well
+set end_clearance [expr {round(0.3 * $dbu)}]
 set cut [expr {round(1.0 * $dbu)}]
 set pins {}
 foreach inst [$block getInsts] {
@@ -41,8 +45,8 @@ foreach name {VDD VSS} {
       foreach pin $pins {
         lassign $pin layer x0 y0 x1 y1
         if { [$shape getTechLayer] != $layer || [$shape xMin] >= $x1 + $clearance ||
-             [$shape xMax] <= $x0 - $clearance || [$shape yMin] > $y1 + $clearance ||
-             [$shape yMax] < $y0 - $clearance } {
+             [$shape xMax] <= $x0 - $clearance || [$shape yMin] > $y1 + $end_clearance ||
+             [$shape yMax] < $y0 - $end_clearance } {
           continue
         }
         lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] sx0 sy0 sx1 sy1
