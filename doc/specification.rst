@@ -179,31 +179,31 @@ The die is square. UPD sits at the centre, and the four EQs ring it as a pinwhee
 ============ ======================= =========== ===============================
 Block        Outline (um)            Orientation Lower left (x, y, um)
 ============ ======================= =========== ===============================
-die          313 x 313                           0, 0
-EQ0 (west)   76 x 209 (tall)         R0          10, 94
-EQ1 (south)  209 x 76 (wide)         R0          10, 10
-EQ2 (east)   76 x 209 (tall)         R180        227, 10
-EQ3 (north)  209 x 76 (wide)         R180        94, 227
-UPD          125 x 125               R0          94, 94
+die          268 x 268                           0, 0
+EQ0 (west)   53.5 x 186.5 (tall)     R0          10, 71.5
+EQ1 (south)  186.5 x 53.5 (wide)     R0          10, 10
+EQ2 (east)   53.5 x 186.5 (tall)     R180        204.5, 10
+EQ3 (north)  186.5 x 53.5 (wide)     R180        71.5, 204.5
+UPD          125 x 125               R0          71.5, 71.5
 ============ ======================= =========== ===============================
 
-Across the die the outlines add up as 10 + 76 + 8 + 125 + 8 + 76 + 10 = 313 um, with channels of 8 um between partitions and bands of 10 um along the die edges, within the 12 um limit. EQ0 meets EQ1 at the south-west seam, EQ1 meets EQ2 at the south-east, EQ2 meets EQ3 at the north-east and EQ3 meets EQ0 at the north-west. Turning by 180 degrees keeps the slice order around the ring.
+Across the die the outlines add up as 10 + 53.5 + 8 + 125 + 8 + 53.5 + 10 = 268 um, with channels of 8 um between partitions and bands of 10 um along the die edges, within the 12 um limit. EQ0 meets EQ1 at the south-west seam, EQ1 meets EQ2 at the south-east, EQ2 meets EQ3 at the north-east and EQ3 meets EQ0 at the north-west. Turning by 180 degrees keeps the slice order around the ring. The die is 71,824 um2, within the 72,000 um2 goal.
 
-The plan sized the outlines from estimated cell counts (64,000 cells of 0.11 um2 for an EQ, 39,000 for UPD), which gave 63.5% and 55.8% in outlines of 76 x 204 and 120 x 120 um on a 308 um die. The outlines were then sized again from the synthesized netlists. Utilization counts standard cells after the scan swap, taps and the macros' LEF area over the core rows, as sign-off reports it.
+The outlines follow the synthesized netlists at the starting utilization of the requirements. Utilization counts standard cells after the scan swap, taps and the macros' LEF area over the core rows, as sign-off reports it, here from the floorplan databases of run ``narrow_routed``.
 
-===== ============ ========== =========== ========== =========== ===========
-Level Outline (um) Core (um2) Cells (um2) Taps (um2) SRAMs (um2) Utilization
-===== ============ ========== =========== ========== =========== ===========
-EQ    76 x 209     15,247     3,078       124        2,809       39.4%
-UPD   125 x 125    15,019     4,487       160        3,745       55.9%
-===== ============ ========== =========== ========== =========== ===========
+===== ============== ========== ============================== ===========
+Level Outline (um)   Core (um2) Cells, taps and SRAMs (um2)    Utilization
+===== ============== ========== ============================== ===========
+EQ    53.5 x 186.5   9,464      5,965 (wide), 6,003 (tall)     63.0%, 63.4%
+UPD   125 x 125      15,019     8,393                          55.9%
+===== ============== ========== ============================== ===========
 
-UPD sets the rest. Its cells and SRAMs need a side of 122.4 um at 56%, so it is 125 um square. The pinwheel ties each arm's length to the next arm's short side, a channel and UPD (76 + 8 + 125 = 209 um). At 63% an EQ would need a short side of about 53.5 um, and the two stacked SRAM columns would then leave gaps of 3.7 um, through which every wire between the slices and the inner strip must cross. A trial global route of that outline overflowed on 12,485 tracks (tall) and 2,070 (wide), so the EQ keeps its 76 um short side and starts at 39.4%, against the 63% required. The run records give the figures. The die is 313 x 313 um (97,969 um2), and the top's own area is the die less the five outlines, that is the bands and channels.
+UPD sets the rest. Its cells and SRAMs need a side of 122.4 um at 56%, so it is 125 um square. The pinwheel ties each arm's length to the next arm's short side, a channel and UPD (53.5 + 8 + 125 = 186.5 um), so the arm's width is the one free dimension, and 53.5 um gives 63%. Because the die is square, both outlines share that width. The first outline kept 76 um arms on a 313 um die and started at 41%. The arrangements tried at 53.5 um are recorded in the run record Narrow equalizer arms.
 
 Slices and pins
 ~~~~~~~~~~~~~~~
 
-Inside an EQ the slices lie in order along the long axis, 20.9 um each. In the pinwheel each arm's far end faces the inner edge of the next arm. Slice 9 lies at that end and carries the pins to the next EQ there. Slices 0 and 1 lie at the other end, with the pins from the previous EQ on the inner edge beside them, so every boundary path crosses one channel.
+Inside an EQ the slices lie in order along the long axis, 18.65 um each. In the pinwheel each arm's far end faces the inner edge of the next arm. Slice 9 lies at that end and carries the pins to the next EQ there. Slices 0 and 1 lie at the other end, with the pins from the previous EQ on the inner edge beside them, so every boundary path crosses one channel.
 
 .. list-table::
    :header-rows: 1
@@ -213,11 +213,11 @@ Inside an EQ the slices lie in order along the long axis, 20.9 um each. In the p
      - Pins
    * - EQ
      - inner (facing UPD)
-     - ``update_*``, ``refresh_*``, clock in the middle, ``boundary_prev_in`` and ``boundary_first_out`` beside slices 0 and 1
+     - ``update_*``, ``refresh_*``, clock in the middle, ``boundary_prev_in`` and ``boundary_first_out`` beside slices 0 and 1; in the tall outline also ``window_data``, ``decision_*``, ``frame_advance``, ``tap_apply``, reset, scan, register bus and ``eq_index``
    * - EQ
      - far end (beside slice 9)
-     - ``boundary_last_out``, ``boundary_next_in``
-   * - EQ
+     - ``boundary_last_out``, ``boundary_next_in``, 30 um from the outer edge in the tall outline and 5.4 um in the wide one, so that they face the next arm's pins across the seam
+   * - EQ, wide outline
      - outer (facing a die band)
      - ``window_data``, ``frame_advance``, ``tap_apply``, ``decision_*``, reset, scan, register bus, ``eq_index``
    * - UPD
@@ -239,16 +239,16 @@ Inside an EQ the slices lie in order along the long axis, 20.9 um each. In the p
      - south, at the south-west corner
      - ``clk``
 
-The top carries EQ1's and EQ2's windows along the south band and EQ3's along the north band, and may route over the EQs on M6 and M7 and over UPD on M7. The order of the top's pins is given in Integration notes.
+The top carries EQ1's and EQ2's windows along the south band and EQ3's along the north band. It reaches the tall arms' inner edges over the arms on M6 and M7, and routes over the wide arms and UPD on M7 alone, since both use M6 themselves. The order of the top's pins is given in Integration notes.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
 
-The ten copies of an EQ lie near its inner edge, with the FFE on the outer side near the samples. A ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall, with every signal pin on M4 along one long side. Write masks are tied on, because refresh writes whole words, which leaves about 80 driven inputs. Each needs about 50 ps of hold, about five buffers, so a macro takes about 400 hold buffers and the rows beside its pins are sized for them.
+A ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall, with every signal pin on M4 along one long side, and blocks M1 to M4 over its whole outline. Write masks are tied on, because refresh writes whole words, which leaves about 80 driven inputs. Each needs about 50 ps of hold, about five buffers, so a macro takes about 400 hold buffers, placed in the rows beside its pins.
 
-In the wide outline the copies stand in five back-to-back pairs at a 41.8 um pitch, one pair for two slices of 20.9 um, the second of each pair mirrored. A pair is 16.72 um wide, so every pin edge faces a gap of 25.1 um of rows, shared with the pins of the neighbouring pair.
+In the tall outline the copies form walls along the arm, which a horizontal wire can cross only between copies. Column A stands against the outer edge and column B after a 3.24 um pin strip, both with their pins facing the inner edge. Slice 2p has its copy in A and slice 2p+1 in B. B is stacked in groups of 2, 1 and 2, which leaves gaps of 5.28 and 7.44 um, and A's copies are turned so that their read pins face the nearer gap. Only A's lookup stages cross B: 11 address wires and 8 correction wires a copy and the 72-wire write port once, about a quarter of the 619 M2 and M4 tracks of the two gaps. The pin strip is a placement region for A's lookup stages until the clock tree, M2 and M4 are blocked over B's narrow gaps, and a soft blockage of 1.08 um keeps the placer back from B's pin edge. The logic strip between B and the inner edge, 28 um wide, holds the slices.
 
-In the tall outline the copies stand in two back-to-back columns of five, at the same 41.8 um pitch along the column, so each pair again sits beside its two slices. The inner column is mirrored so that its pins face a strip of at least 14 um (16.2 um as built) along the inner edge. The strip holds the refresh register, the update outputs and the inner column's hold buffers. The outer column's pins face the slice logic. A strip of 14 um and the two columns take 30.7 um of the 76 um, which leaves 45.3 um for the slices.
+In the wide outline the copies stand in five back-to-back pairs against the inner edge at two slice pitches (37.3 um), which leaves about 18 um of rows between pairs and 8 um at each end, and one strip of rows along the arm beside the pairs. Everything that runs along the arm passes that strip or the pairs, which block M1 to M4, so the wide outline routes on M6 as well. The samples, decisions and control enter the strip from the outer edge, and the updates and refresh reach the pairs' pins over them.
 
 Inside UPD the input registers lie along each edge, the crossbar and arbiters at the centre, and the sixteen banks in four groups of four with their pins toward the centre.
 
@@ -260,7 +260,8 @@ Layers
 ==================================== ============== =================
 Level                                Signal routing Supply pins
 ==================================== ============== =================
-``luteq_eq_tall``, ``luteq_eq_wide`` M1 to M5       M5
+``luteq_eq_tall``                    M1 to M5       M5
+``luteq_eq_wide``                    M1 to M6       M6
 ``luteq_upd``                        M1 to M6       M6
 ``luteq``                            M1 to M7       mesh on M8 and M9
 ==================================== ============== =================
@@ -369,23 +370,24 @@ Flat timing with extracted parasitics across all levels is the timing that count
 Power
 -----
 
-The top's mesh runs M8 horizontal and M9 vertical straps over the whole die for VDD and VSS. It is fed along the M9 strap segments under each bump of a regular bump grid that stands for the module's supply, and never over all straps, which would hide the drop along them. The mesh reaches the EQ supply pins on M5 and the UPD pins on M6 through via stacks, and the rows of the bands and channels through straps of their own.
+The top's mesh runs M8 horizontal and M9 vertical straps over the whole die for VDD and VSS. It is fed along the M9 strap segments under each bump of a regular bump grid that stands for the module's supply, and never over all straps, which would hide the drop along them. The mesh reaches the tall EQs' supply pins on M5 and the wide EQs' and UPD's pins on M6 through via stacks, and the rows of the bands and channels through straps of their own.
 
 Static IR drop is at most 3% per rail. The drops of the levels add, so the limit is shared as 2.5% for the top and 0.5% for each partition. IR analysis takes 1.1 mW for each ``fakeregfile_128x64`` and 0.7 mW for each ``fakeregfile_64x64``, both estimates. That is 11 mW for each EQ, 11.2 mW for UPD and 55.2 mW for the lane, about 0.58 W/mm2 over the die from the SRAMs, and about 1.3 W/mm2 with the clock network (estimate). The mesh pitch is therefore set from a first IR run rather than from a default.
 
-The first run drew 0.616 W, about 6.3 W/mm2, because sign-off adds the estimates to the register files' own Liberty power (7.73 mW each), so the memories draw about 80% of each partition's power. The grids are sized to that figure:
+The first run drew 0.616 W, about 6.3 W/mm2, because sign-off adds the estimates to the register files' own Liberty power (7.73 mW each), so the memories draw about 80% of each partition's power. The grids are sized to that figure. On the memories' M4 supply bars the M5 straps take one row of cuts and no via over the bars' last 0.1 um, so that each via's M4 stays 24 nm tall (record Vias onto the memories' supply bars):
 
 ===================== ================================================ ==============================
 Level                 Straps (width at pitch, per VDD and VSS pair)    Feed
 ===================== ================================================ ==============================
-``luteq_eq_*``        M5 0.408 um at 2.976 um (supply pins)            top's M6 straps over the pins
-``luteq_upd``         M5 0.216 um at 1.488 um, M6 0.608 um at 2.7 um   top's M7 straps over the pins
+``luteq_eq_tall``     M5 0.408 um at 2.976 um (supply pins)            top's M6 straps over the pins
+``luteq_eq_wide``     M5 0.408 um at 2.976 um, M6 0.288 um at 5.4 um   top's M7 straps over the pins
+``luteq_upd``         M5 0.312 um at 1.488 um, M6 0.608 um at 2.7 um   top's M7 straps over the pins
 ``luteq``             M5 0.12 um at 2.976 um in the channels,          bumps
                       M6 0.416 um and M7 0.544 um at 2.7 um,
                       M8 and M9 1.8 um at 6 um
 ===================== ================================================ ==============================
 
-The bumps stand on a 35 um grid centred on the die, VDD and VSS alternating, so that each rail's bumps are 49.5 um apart (64 bumps). Each 16 um pad feeds the two or three M9 straps of its net that pass under it, at points 2 um apart. M8 and M9 straps stay below the deck's 2 um width limit and keep the 1 um spacing that it asks of wide wires.
+The bumps stand on a 30 um grid centred on the die, VDD and VSS alternating, so that each rail's bumps are 42.4 um apart (64 bumps). The 268 um die carries the power of the first 313 um die at 1.36 times the density, and the 30 um grid keeps the 64 bumps of the 35 um grid there, so each bump carries the same current. Each 16 um pad feeds the two or three M9 straps of its net that pass under it, at points 2 um apart. M8 and M9 straps stay below the deck's 2 um width limit and keep the 1 um spacing that it asks of wide wires.
 
 Test
 ----
