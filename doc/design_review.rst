@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R15 are the faults found there. Rows S1 to S5 are later cases that changed the architecture after the plan was fixed. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets. Rows R1 to R15 are the faults found there. Rows S1 to S5 are later cases that changed the architecture after the plan was fixed. Rows F1 to F4 come from a second review of the plan's move to 53.5 um arms on a 268 um die. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -113,4 +113,25 @@ The plan was reviewed against the requirements before design work began, by work
      - ``frame_advance`` comes one cycle ahead of the window and is registered in local copies beside the gates, which enable them in the next cycle.
      - placed and routed timing of the partitions (clock-gate enables are timed there): ``luteq_eq_wide`` passes sign-off slack (run ``boundary_budget``)
 
-The same review recomputed and found sound: the 760-bit update and 71-bit refresh widths, the mapping of patterns onto 128 copy words of eight entries and 16 banks of 64 words, the write at T0+5 within the 7-cycle bound, forwarding from two writes for a two-cycle read-modify-write, the 1,024-cycle refresh pass, the pinwheel geometry with 8 um channels and 10 um bands, slice order kept under R180, utilization of 63.5% (EQ) and 55.8% (UPD) from the outlines, windows of 13 to 18 samples over the range of ``TAPS``, and every level under the sign-off capacity. U5 was estimated at about 10 ps over at the slow corner, and the write moves to T0+6 if its early trial misses.
+   * - F1
+     - The same power on 71,824 um2 instead of 97,969 um2 raises the power density 1.36 times. With the mesh and bump pitch unchanged, the top's drop of 2.22% would scale to about 3.0%, over its 2.5% share, and the sum over the levels would near 3.5% against 3% per rail.
+     - high
+     - The outline is taken only with a top drop run on the new die within its share. The bump grid goes from 35 to 30 um, which keeps 64 bumps on the smaller die and so each bump's current. The EQ straps keep their width, since M5 runs along the tall arm and crosses no column of copies.
+     - sign-off ir at every level on the new outline, and the own sum of the levels' drops against 3% per rail (record Narrow equalizer arms, section Routed on the narrow outline)
+   * - F2
+     - At about 530 ps of insertion a decision register launching from the balanced tree meets a 320 ps output delay only if the delay counts from the mean clock arrival at the lane's port registers, not from the corner pin.
+     - none
+     - Port delays count from the mean arrival at the port registers, as sign-off counts them, and the integration notes give each neighbour the range of clock arrival that its ports meet.
+     - flat timing at both ends of each neighbour's range, at SS and FF (records Port budgets against sign-off's reference register, and Neighbours' clock range at the lane's ports)
+   * - F3
+     - The die is square, so the tall and wide arms share one width, and one failing outline decided for both. Placed timing "nearly met" had no figure.
+     - high
+     - Both outlines are judged together at one width: no overflow at a trial global route, placed setup at SS within about 5% of the period, and a top drop within 2.5%. After three failing arrangements the narrowest common width that routes would be taken.
+     - trial global routes of every arrangement with overflow per layer, placed slack and utilization (record Narrow equalizer arms): the tall arm routes with its columns at the outer edge, and the wide arm with its pairs at the inner edge once it routes on M6 as well
+   * - F4
+     - Five wide-arm pairs at the old 40.8 um pitch span 179.9 um of a 184 um core, leaving about 2 um at each end for slice 0's and slice 9's pins, lookup stages and hold buffers.
+     - medium
+     - Pairs at twice the slice pitch (37.3 um), about 18 um of rows between pairs and 8 um at each end. R10's tap rule holds for the end strips.
+     - floorplan check of the wide outline (every row segment tapped, 19.7 um in front of each pin edge and 9.8 um at the ends) and its routed layout with no router violation (record Narrow equalizer arms)
+
+The first review recomputed and found sound: the 760-bit update and 71-bit refresh widths, the mapping of patterns onto 128 copy words of eight entries and 16 banks of 64 words, the write at T0+5 within the 7-cycle bound, forwarding from two writes for a two-cycle read-modify-write, the 1,024-cycle refresh pass, the pinwheel geometry with 8 um channels and 10 um bands, slice order kept under R180, utilization of 63.5% (EQ) and 55.8% (UPD) from the outlines, windows of 13 to 18 samples over the range of ``TAPS``, and every level under the sign-off capacity. U5 was estimated at about 10 ps over at the slow corner, and the write moves to T0+6 if its early trial misses.

@@ -30,18 +30,18 @@ luteq_eq_tall,timed_endpoints,15288
 luteq_eq_tall,wire_length_um,225704
 luteq_eq_wide,bench_cycles,7586
 luteq_eq_wide,bench_symbols_per_cycle,40
-luteq_eq_wide,cell_area_um2,3561.97
-luteq_eq_wide,core_area_um2,15244.7
-luteq_eq_wide,die_area_um2,15884
+luteq_eq_wide,cell_area_um2,3491.5
+luteq_eq_wide,core_area_um2,9454.69
+luteq_eq_wide,die_area_um2,9977.75
 luteq_eq_wide,excepted_endpoints,0
 luteq_eq_wide,exceptions,2
-luteq_eq_wide,hold_slack_ns,0.009726
+luteq_eq_wide,hold_slack_ns,0.012936
 luteq_eq_wide,period_ns,0.709
-luteq_eq_wide,power_mw,107.573
-luteq_eq_wide,setup_slack_ns,0.011858
+luteq_eq_wide,power_mw,107.088
+luteq_eq_wide,setup_slack_ns,0.01185
 luteq_eq_wide,synth_cells,17674
 luteq_eq_wide,timed_endpoints,15288
-luteq_eq_wide,wire_length_um,230325
+luteq_eq_wide,wire_length_um,192435
 luteq_upd,bench_cycles,7586
 luteq_upd,bench_symbols_per_cycle,40
 luteq_upd,cell_area_um2,5007.44
