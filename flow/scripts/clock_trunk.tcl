@@ -232,6 +232,12 @@ foreach iterm $sinks {
   set net [trunk_buffer clock_tap_[llength $::trunk_gate_taps] $tap_master \
     [trunk_net_at $name $distance] $tap_x $tap_y]
   $iterm connect $net
+
+  # the gate moves beside its tap: left where placement put it, at the frame
+  # gate's place in the west band, its tree started 60 um from the ring and
+  # set the aim of the balance 75 ps above the register tree
+  set gate [$iterm getInst]
+  $gate setLocation [expr {$tap_x + [$tap_master getWidth]}] [expr {$tap_y - [[$gate getMaster] getHeight] / 2}]
   lappend ::trunk_gate_taps $net
 }
 set ::trunk_group_taps [concat [list $::trunk_late_root] $::trunk_gate_taps]
