@@ -199,10 +199,22 @@ trunk_run west_arm $ring_root $west_arm [trunk_steps $step $arm_length $step]
 trunk_run south_arm $ring_root $south_arm [trunk_steps $step $arm_length $step]
 
 # the top's registers must be clocked about as late as the partitions' own
-# registers, some 300 ps after their pins, so they hang on a tree of their
-# own from the ring's root, behind a delay line that the balance lengthens
+# registers, some 250 ps after their pins, so they hang on trees of their
+# own from the ring's four corners, each behind a delay line that the
+# balance lengthens. One tree from the south-west corner spanned the die,
+# and global routing priced its long branches up to 75 ps above the
+# placement estimate that the tree builder and the balance had worked on.
 set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set ::trunk_late_root [trunk_buffer clock_late_root $master $ring_root $ring_x0 $ring_y0]
+set ::trunk_late_roots [list $::trunk_late_root]
+set corners [list $ring_x0 $ring_y0]
+foreach { name distance x y } [list west_arm [expr {$ring_y1 - $ring_y0}] $ring_x0 $ring_y1 \
+                                   west_arm $arm_length $ring_x1 $ring_y1 \
+                                   south_arm [expr {$ring_x1 - $ring_x0}] $ring_x1 $ring_y0] {
+  lappend ::trunk_late_roots [trunk_buffer clock_late_root_[llength $::trunk_late_roots] $master \
+    [trunk_net_at $name $distance] $x $y]
+  lappend corners $x $y
+}
 
 # partitions: a tap beside each clock pin, on the ring's nearest point
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_TAP_BUFFER)]
@@ -217,13 +229,23 @@ foreach iterm $partitions {
   lappend ::trunk_partition_taps $net
 }
 
-# registers join the late tree; a clock gate takes a tap of its own on the
+# registers join the late trees; a clock gate takes a tap of its own on the
 # ring, because the tree builder does not balance a gated tree against the
 # tree above the gate when both are listed
 set ::trunk_gate_taps {}
 foreach iterm $sinks {
   if { ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-    $iterm connect $::trunk_late_root
+    # the nearest corner's tree
+    lassign [trunk_centre [$iterm getBBox]] x y
+    set nearest 0
+    for { set i 0 } { $i < [llength $::trunk_late_roots] } { incr i } {
+      lassign [lrange $corners [expr {2 * $i}] [expr {2 * $i + 1}]] corner_x corner_y
+      lassign [lrange $corners [expr {2 * $nearest}] [expr {2 * $nearest + 1}]] best_x best_y
+      if { abs($x - $corner_x) + abs($y - $corner_y) < abs($x - $best_x) + abs($y - $best_y) } {
+        set nearest $i
+      }
+    }
+    $iterm connect [lindex $::trunk_late_roots $nearest]
     continue
   }
   lassign [trunk_centre [$iterm getBBox]] x y
@@ -240,13 +262,13 @@ foreach iterm $sinks {
   $gate setLocation [expr {$tap_x + [$tap_master getWidth]}] [expr {$tap_y - [[$gate getMaster] getHeight] / 2}]
   lappend ::trunk_gate_taps $net
 }
-set ::trunk_group_taps [concat [list $::trunk_late_root] $::trunk_gate_taps]
+set ::trunk_group_taps [concat $::trunk_late_roots $::trunk_gate_taps]
 utl::report "Clock trunk: [dict size $::trunk_runs] runs, [llength $::trunk_partition_taps] partition taps,\
  [llength $::trunk_gate_taps] clock gate taps, [llength $sinks] sinks."
 
 detailed_placement
 
-# the tree builder grows the late tree and the trees behind the gates, and
+# the tree builder grows the late trees and the trees behind the gates, and
 # leaves the trunk, the ring and the partitions' taps as they stand
 lassign [clock_tree_nets $::env(CLOCK_PORT)] leaves
 set tree_nets {}
@@ -387,7 +409,7 @@ proc trunk_delay { net count } {
   }
 }
 
-# after the trees, every group is delayed at its root (the late tree's, or
+# after the trees, every group is delayed at its root (a late tree's, or
 # a partition's or gate's tap) until its middle meets the latest group's
 proc clock_trunk_balance { } {
   set ::trunk_views [dict create]
@@ -402,7 +424,7 @@ proc clock_trunk_balance { } {
   set ::trunk_delays 0
   set taps [concat $::trunk_partition_taps $::trunk_group_taps]
 
-  # one buffer on the late tree's line tells what a buffer adds
+  # one buffer on the south-west tree's line tells what a buffer adds
   set before [trunk_middles $taps]
   trunk_delay $::trunk_late_root 1
   set middles [trunk_middles $taps]
