@@ -46,9 +46,10 @@ export CTS_MAX_SKEW = 80
 export CLOCK_NDR_LAYERS = M4:M7
 
 # own trunk up the west band and along the south-west seam to a ring round
-# UPD, with a tap at each partition's clock pin and each clock gate, and the
-# top's registers on four trees from the ring's corners; delay buffers then
-# bring every group to the latest, a partition's registers reckoned by its view
+# UPD, with a tap at each partition's clock pin, the top's registers on four
+# trees from the ring's corners and each clock gate copied at every corner
+# whose registers it clocks; delay buffers then bring every group to the
+# latest, a partition's registers reckoned by its view
 export CLOCK_TRUNK = 0
 export CLOCK_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export CLOCK_TRUNK_TAP_BUFFER = BUFx12f_ASAP7_75t_L

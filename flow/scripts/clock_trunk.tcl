@@ -208,12 +208,29 @@ set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set ::trunk_late_root [trunk_buffer clock_late_root $master $ring_root $ring_x0 $ring_y0]
 set ::trunk_late_roots [list $::trunk_late_root]
 set corners [list $ring_x0 $ring_y0]
+set corner_nets [list $ring_root]
 foreach { name distance x y } [list west_arm [expr {$ring_y1 - $ring_y0}] $ring_x0 $ring_y1 \
                                    west_arm $arm_length $ring_x1 $ring_y1 \
                                    south_arm [expr {$ring_x1 - $ring_x0}] $ring_x1 $ring_y0] {
   lappend ::trunk_late_roots [trunk_buffer clock_late_root_[llength $::trunk_late_roots] $master \
     [trunk_net_at $name $distance] $x $y]
   lappend corners $x $y
+  lappend corner_nets [trunk_net_at $name $distance]
+}
+
+proc trunk_corner { corners x y } {
+  set nearest 0
+  set best ""
+  set index 0
+  foreach { corner_x corner_y } $corners {
+    set gap [expr {abs($x - $corner_x) + abs($y - $corner_y)}]
+    if { $best eq "" || $gap < $best } {
+      set best $gap
+      set nearest $index
+    }
+    incr index
+  }
+  return $nearest
 }
 
 # partitions: a tap beside each clock pin, on the ring's nearest point
@@ -234,33 +251,56 @@ foreach iterm $partitions {
 # tree above the gate when both are listed
 set ::trunk_gate_taps {}
 foreach iterm $sinks {
-  if { ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-    # the nearest corner's tree
+  set gate [$iterm getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
     lassign [trunk_centre [$iterm getBBox]] x y
-    set nearest 0
-    for { set i 0 } { $i < [llength $::trunk_late_roots] } { incr i } {
-      lassign [lrange $corners [expr {2 * $i}] [expr {2 * $i + 1}]] corner_x corner_y
-      lassign [lrange $corners [expr {2 * $nearest}] [expr {2 * $nearest + 1}]] best_x best_y
-      if { abs($x - $corner_x) + abs($y - $corner_y) < abs($x - $best_x) + abs($y - $best_y) } {
-        set nearest $i
-      }
-    }
-    $iterm connect [lindex $::trunk_late_roots $nearest]
+    $iterm connect [lindex $::trunk_late_roots [trunk_corner $corners $x $y]]
     continue
   }
-  lassign [trunk_centre [$iterm getBBox]] x y
-  lassign [trunk_nearest $x $y] name distance
-  lassign [trunk_point [lindex [dict get $::trunk_runs $name] 0] $distance] tap_x tap_y
-  set net [trunk_buffer clock_tap_[llength $::trunk_gate_taps] $tap_master \
-    [trunk_net_at $name $distance] $tap_x $tap_y]
-  $iterm connect $net
 
-  # the gate moves beside its tap: left where placement put it, at the frame
-  # gate's place in the west band, its tree started 60 um from the ring and
-  # set the aim of the balance 75 ps above the register tree
-  set gate [$iterm getInst]
-  $gate setLocation [expr {$tap_x + [$tap_master getWidth]}] [expr {$tap_y - [[$gate getMaster] getHeight] / 2}]
-  lappend ::trunk_gate_taps $net
+  # The gate is copied for every ring corner whose registers it clocks, and
+  # each copy stands beside a tap at that corner. One gate beside the ring's
+  # west arm clocked the frame registers over the whole die, and at global
+  # route they came 25 to 40 ps after the register trees.
+  foreach pin [$gate getITerms] {
+    if { [$pin isOutputSignal] } {
+      set output $pin
+    }
+  }
+  set groups [dict create]
+  foreach sink [[$output getNet] getITerms] {
+    if { [$sink isInputSignal] } {
+      lassign [trunk_centre [$sink getBBox]] x y
+      dict lappend groups [trunk_corner $corners $x $y] $sink
+    }
+  }
+  set copies 0
+  dict for { corner members } $groups {
+    set copy $gate
+    if { $copies } {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
+      foreach pin [$gate getITerms] {
+        if { [$pin isInputSignal] && $pin != $iterm && [$pin getNet] != "NULL" } {
+          [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        }
+      }
+      set gated [odb::dbNet_create $block [$gate getName]_copy_${copies}_clock]
+      $gated setSigType CLOCK
+      [$copy findITerm [[$output getMTerm] getName]] connect $gated
+      foreach sink $members {
+        $sink disconnect
+        $sink connect $gated
+      }
+    }
+    lassign [lrange $corners [expr {2 * $corner}] [expr {2 * $corner + 1}]] tap_x tap_y
+    set net [trunk_buffer clock_tap_[llength $::trunk_gate_taps] $tap_master \
+      [lindex $corner_nets $corner] $tap_x $tap_y]
+    [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    $copy setLocation [expr {$tap_x + [$tap_master getWidth]}] [expr {$tap_y - [[$gate getMaster] getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    lappend ::trunk_gate_taps $net
+    incr copies
+  }
 }
 set ::trunk_group_taps [concat $::trunk_late_roots $::trunk_gate_taps]
 utl::report "Clock trunk: [dict size $::trunk_runs] runs, [llength $::trunk_partition_taps] partition taps,\
