@@ -48,3 +48,80 @@ What was not checked
 --------------------
 
 Neither run was routed in detail or extracted, and flat timing with the partitions' netlists was not run. The figures rest on the partitions' views as they stood before the rebuild, and on each view's clock tree paths bounding that partition's registers. The partitions' flows were not repeated with the new hooks, which do nothing unless ``CLOCK_TRUNK`` is 1.
+
+The 268 um die
+--------------
+
+The trunk was judged again on the 268 um die, after the partitions had been rebuilt with their memories' clocks at the registers' level. Both runs started from the same placed top (the layout build's ``3_place``, after the top's pin clearance change) and the same partition views. The stock figures come from that build's own tree and global route stages (``top_trunk_268_stock``). Run ``top_trunk_268`` ran the tree and global route stages with ``CLOCK_TRUNK=1`` and four threads, in a work area of its own.
+
+Each stage's database was timed in a session of its own for each corner, with the flow constraints read again against the built tree, placement estimates at the tree stage and global route estimates (from the stage's route guides) at global route. Arrivals are taken midway between early and late. A partition's registers lie between its pin's arrival plus its view's minimum and plus its maximum clock tree path at the pin's slew, and the flat insertion and the skew across the hierarchy are taken over those bounds and the top's own registers. Hold buffers are the instances named ``holdN`` in the stage's database.
+
+Changes to the trunk
+~~~~~~~~~~~~~~~~~~~~
+
+The first run (``top_trunk_268_first``) was made on the placement before the pin clearance change, and is compared with that placement's stock stages.
+
+The frame clock gate (``u_framing.u_frame_gate.u_cell``) was left in the west band, 62 um from its tap on the ring's west arm. Its group was centred at 546.0 ps (slow corner) against 471.6 ps for the register tree, so it set the aim of the balance, and every partition's pin was delayed to 296 to 316 ps at global route, over the trunk's 280 ps. The gate was moved beside its tap, which brought its group to 509.1 ps.
+
+The top's 2,632 other registers hung on one tree from the ring's south-west corner. At the tree stage they spread over 15 ps, and at global route over 70 ps (slow corner, 488.5 to 558.9 ps). The same database timed with placement estimates gave the tree stage's figures within 0.1 ps, so the spread comes from the long wires, which the tree builder and the balance priced by placement estimates. The stock tree shows the same effect, from 40 to 76 ps. The registers now hang on four trees, one from each corner of the ring, each taking the registers nearest to it and each with its own delay line.
+
+The frame gate's 368 registers still spread over the whole die from one gate, and at global route they came 25 to 40 ps after the four register trees (``top_trunk_268_four``, on the current placement). The gate is now copied at every ring corner whose registers it clocks, each copy with the same enables and a tap of its own beside it, and each copy clocks the gated registers nearest to its corner.
+
+================================ =============== =============== ===============
+Global route, earlier placement  Stock           Trunk, first    Trunk, four
+                                                                 trees
+================================ =============== =============== ===============
+skew across the hierarchy SS/FF  104.0/59.7      119.4/71.3      98.1/56.9
+flat insertion, latest SS        498.1           598.5           513.0
+hold buffers                     4,110           5,203           4,077
+hold WNS SS/FF                   22.3/0.5        -55.3/-55.5     -5.1/-20.9
+================================ =============== =============== ===============
+
+On the current placement, the four register trees with a single gate gave a skew across the hierarchy of 88.8 and 51.6 ps (SS and FF), setup -16.6 ps (TNS -215.6 ps) and 4,290 hold buffers at global route. With the gate copies these became the figures below.
+
+Results
+~~~~~~~
+
+Figures in ps, at the slow (SS) and fast (FF) corner:
+
+================================= ================== ================== ================== ==================
+Figure                            Stock, tree        Trunk, tree        Stock, global      Trunk, global
+================================= ================== ================== ================== ==================
+partition pins, SS                203.8 to 210.8     230.9 to 249.1     212.8 to 232.4     241.4 to 258.2
+top registers min/mean/max, SS    399.1/414.3/446.2  435.5/447.4/460.0  428.9/457.2/499.0  448.5/463.1/486.3
+flat insertion, latest, SS/FF     462.1/277.0        488.7/299.9        499.0/289.1        497.7/303.5
+skew across the hierarchy, SS/FF  71.8/56.4          71.3/56.5          99.7/59.3          74.3/57.2
+partition tree, SS (view)         253.9              247.7              254.2              247.6
+setup WNS/TNS, SS                 -16.8/-595.0       -13.3/-549.6       -9.5/-41.2         1.1/0.0
+hold WNS, SS/FF                   25.9/-3.3          21.1/2.4           26.1/3.4           10.5/-13.0
+hold buffers                      2,385              2,543              3,200              3,690
+cells                             24,877             25,035             27,261             27,786
+================================= ================== ================== ================== ==================
+
+Setup at the fast corner is met in every stage of both runs. The trunk has 66 delay buffers, with EQ3's tap setting the aim at 481.0 ps.
+
+Both trees meet the 650 ps insertion, the 120 ps skew across the hierarchy, the trunk's 280 ps and the partition tree's 320 ps. At global route the trunk's skew across the hierarchy is lower by 25.4 ps (SS) and 2.1 ps (FF), and it meets setup where the stock top misses by 9.5 ps on the boundary outputs ``decision_data``. It is worse on two targets:
+
+- hold buffers, 3,690 against 3,200,
+- hold at the fast corner, missed by 13.0 ps (TNS -152.2 ps) on ``u_framing.input_frame[241]``, ``[271]``, ``[275]`` and others, where the stock top meets it.
+
+Most hold buffers in both runs end at the top's own registers, and few at the partitions' pins. At global route 473 hold buffer chains end in ``u_framing`` and 342 in ``u_window`` with the trunk, against 365 and 208 with the stock tree, and at the tree stage 180 end in ``u_window`` against 25. Neighbouring stages of a window copy can sit on two corner trees, and then each side's delay line is clock path that the other does not share. In this path at the tree stage (fast corner) the common path ends at ``west_arm_1``, and the launch is clocked 52 ps before the capture:
+
+::
+
+  246.6 ^ u_window.g_copy[3].window_w1[70]$_SDFF_PP0_/CLK   clock_late_root_1 tree, early
+  298.4 ^ u_window.g_copy[3].window_w2[70]$_SDFF_PP0_/CLK   clock_late_root_2 tree, late
+  -15.6   clock reconvergence pessimism
+    7.4   slack (MET), after hold repair
+
+The trunk does not beat the stock tree on every target, so ``CLOCK_TRUNK`` stays 0.
+
+Trials that were dropped
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each register took the corner tree nearest the middle of its module (its name less the last field), so that a pipeline would stay on one tree. At global route this gave 3,847 hold buffers, setup -19.5 ps (TNS -314.5 ps) and a skew across the hierarchy of 75.7 and 55.1 ps, worse than the trunk above on hold and setup.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+Neither run was routed in detail by this comparison, so no routed figures and no flat clock report (``clock-tree-flat``, on routed or estimated views) exist for the trunk. The flat timing with the partitions' netlists was not run. The hold buffers added at global route were not traced path by path, a balance at both corners was not tried, and the balance still works on placement estimates. The fast-corner hold misses were left to the routed repair, which did not run. The gate copies were not put through the equivalence check.
