@@ -199,10 +199,39 @@ trunk_run west_arm $ring_root $west_arm [trunk_steps $step $arm_length $step]
 trunk_run south_arm $ring_root $south_arm [trunk_steps $step $arm_length $step]
 
 # the top's registers must be clocked about as late as the partitions' own
-# registers, some 300 ps after their pins, so they hang on a tree of their
-# own from the ring's root, behind a delay line that the balance lengthens
+# registers, some 250 ps after their pins, so they hang on trees of their
+# own from the ring's four corners, each behind a delay line that the
+# balance lengthens. One tree from the south-west corner spanned the die,
+# and global routing priced its long branches up to 75 ps above the
+# placement estimate that the tree builder and the balance had worked on.
 set master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_BUFFER)]
 set ::trunk_late_root [trunk_buffer clock_late_root $master $ring_root $ring_x0 $ring_y0]
+set ::trunk_late_roots [list $::trunk_late_root]
+set corners [list $ring_x0 $ring_y0]
+set corner_nets [list $ring_root]
+foreach { name distance x y } [list west_arm [expr {$ring_y1 - $ring_y0}] $ring_x0 $ring_y1 \
+                                   west_arm $arm_length $ring_x1 $ring_y1 \
+                                   south_arm [expr {$ring_x1 - $ring_x0}] $ring_x1 $ring_y0] {
+  lappend ::trunk_late_roots [trunk_buffer clock_late_root_[llength $::trunk_late_roots] $master \
+    [trunk_net_at $name $distance] $x $y]
+  lappend corners $x $y
+  lappend corner_nets [trunk_net_at $name $distance]
+}
+
+proc trunk_corner { corners x y } {
+  set nearest 0
+  set best ""
+  set index 0
+  foreach { corner_x corner_y } $corners {
+    set gap [expr {abs($x - $corner_x) + abs($y - $corner_y)}]
+    if { $best eq "" || $gap < $best } {
+      set best $gap
+      set nearest $index
+    }
+    incr index
+  }
+  return $nearest
+}
 
 # partitions: a tap beside each clock pin, on the ring's nearest point
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TRUNK_TAP_BUFFER)]
@@ -217,30 +246,69 @@ foreach iterm $partitions {
   lappend ::trunk_partition_taps $net
 }
 
-# registers join the late tree; a clock gate takes a tap of its own on the
+# registers join the late trees; a clock gate takes a tap of its own on the
 # ring, because the tree builder does not balance a gated tree against the
 # tree above the gate when both are listed
 set ::trunk_gate_taps {}
 foreach iterm $sinks {
-  if { ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
-    $iterm connect $::trunk_late_root
+  set gate [$iterm getInst]
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    lassign [trunk_centre [$iterm getBBox]] x y
+    $iterm connect [lindex $::trunk_late_roots [trunk_corner $corners $x $y]]
     continue
   }
-  lassign [trunk_centre [$iterm getBBox]] x y
-  lassign [trunk_nearest $x $y] name distance
-  lassign [trunk_point [lindex [dict get $::trunk_runs $name] 0] $distance] tap_x tap_y
-  set net [trunk_buffer clock_tap_[llength $::trunk_gate_taps] $tap_master \
-    [trunk_net_at $name $distance] $tap_x $tap_y]
-  $iterm connect $net
-  lappend ::trunk_gate_taps $net
+
+  # The gate is copied for every ring corner whose registers it clocks, and
+  # each copy stands beside a tap at that corner. One gate beside the ring's
+  # west arm clocked the frame registers over the whole die, and at global
+  # route they came 25 to 40 ps after the register trees.
+  foreach pin [$gate getITerms] {
+    if { [$pin isOutputSignal] } {
+      set output $pin
+    }
+  }
+  set groups [dict create]
+  foreach sink [[$output getNet] getITerms] {
+    if { [$sink isInputSignal] } {
+      lassign [trunk_centre [$sink getBBox]] x y
+      dict lappend groups [trunk_corner $corners $x $y] $sink
+    }
+  }
+  set copies 0
+  dict for { corner members } $groups {
+    set copy $gate
+    if { $copies } {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy_$copies]
+      foreach pin [$gate getITerms] {
+        if { [$pin isInputSignal] && $pin != $iterm && [$pin getNet] != "NULL" } {
+          [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        }
+      }
+      set gated [odb::dbNet_create $block [$gate getName]_copy_${copies}_clock]
+      $gated setSigType CLOCK
+      [$copy findITerm [[$output getMTerm] getName]] connect $gated
+      foreach sink $members {
+        $sink disconnect
+        $sink connect $gated
+      }
+    }
+    lassign [lrange $corners [expr {2 * $corner}] [expr {2 * $corner + 1}]] tap_x tap_y
+    set net [trunk_buffer clock_tap_[llength $::trunk_gate_taps] $tap_master \
+      [lindex $corner_nets $corner] $tap_x $tap_y]
+    [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    $copy setLocation [expr {$tap_x + [$tap_master getWidth]}] [expr {$tap_y - [[$gate getMaster] getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    lappend ::trunk_gate_taps $net
+    incr copies
+  }
 }
-set ::trunk_group_taps [concat [list $::trunk_late_root] $::trunk_gate_taps]
+set ::trunk_group_taps [concat $::trunk_late_roots $::trunk_gate_taps]
 utl::report "Clock trunk: [dict size $::trunk_runs] runs, [llength $::trunk_partition_taps] partition taps,\
  [llength $::trunk_gate_taps] clock gate taps, [llength $sinks] sinks."
 
 detailed_placement
 
-# the tree builder grows the late tree and the trees behind the gates, and
+# the tree builder grows the late trees and the trees behind the gates, and
 # leaves the trunk, the ring and the partitions' taps as they stand
 lassign [clock_tree_nets $::env(CLOCK_PORT)] leaves
 set tree_nets {}
@@ -381,7 +449,7 @@ proc trunk_delay { net count } {
   }
 }
 
-# after the trees, every group is delayed at its root (the late tree's, or
+# after the trees, every group is delayed at its root (a late tree's, or
 # a partition's or gate's tap) until its middle meets the latest group's
 proc clock_trunk_balance { } {
   set ::trunk_views [dict create]
@@ -396,7 +464,7 @@ proc clock_trunk_balance { } {
   set ::trunk_delays 0
   set taps [concat $::trunk_partition_taps $::trunk_group_taps]
 
-  # one buffer on the late tree's line tells what a buffer adds
+  # one buffer on the south-west tree's line tells what a buffer adds
   set before [trunk_middles $taps]
   trunk_delay $::trunk_late_root 1
   set middles [trunk_middles $taps]
