@@ -127,7 +127,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The die is square, so the tall and wide arms share one width, and one failing outline decided for both. Placed timing "nearly met" had no figure.
      - high
      - Both outlines are judged together at one width: no overflow at a trial global route, placed setup at SS within about 5% of the period, and a top drop within 2.5%. After three failing arrangements the narrowest common width that routes would be taken.
-     - trial global routes of every arrangement with overflow per layer, placed slack and utilization (record Narrow equalizer arms): the tall arm routes with its columns at the outer edge, and the wide arm with its pairs at the inner edge once it routes on M6 as well
+     - trial global routes of every arrangement with overflow per layer, placed slack and utilization (record Narrow equalizer arms): both arms route at 53.5 um on M1 to M5, the tall one with its columns at the outer edge and the wide one with its pairs at the inner edge (record Narrow equalizer arms, section Routed on the narrow outline)
    * - F4
      - Five wide-arm pairs at the old 40.8 um pitch span 179.9 um of a 184 um core, leaving about 2 um at each end for slice 0's and slice 9's pins, lookup stages and hold buffers.
      - medium

@@ -239,7 +239,7 @@ Inside an EQ the slices lie in order along the long axis, 18.65 um each. In the 
      - south, at the south-west corner
      - ``clk``
 
-The top carries EQ1's and EQ2's windows along the south band and EQ3's along the north band. It reaches the tall arms' inner edges over the arms on M6 and M7, and routes over the wide arms and UPD on M7 alone, since both use M6 themselves. The order of the top's pins is given in Integration notes.
+The top carries EQ1's and EQ2's windows along the south band and EQ3's along the north band. It reaches the tall arms' inner edges over the arms on M6 and M7, routes over the wide arms on M6 and M7 and over UPD on M7. The order of the top's pins is given in Integration notes.
 
 SRAM arrangement
 ~~~~~~~~~~~~~~~~
@@ -248,7 +248,7 @@ A ``fakeregfile_128x64`` is 8.36 um wide and 33.6 um tall, with every signal pin
 
 In the tall outline the copies form walls along the arm, which a horizontal wire can cross only between copies. Column A stands against the outer edge and column B after a 3.24 um pin strip, both with their pins facing the inner edge. Slice 2p has its copy in A and slice 2p+1 in B. B is stacked in groups of 2, 1 and 2, which leaves gaps of 5.28 and 7.44 um, and A's copies are turned so that their read pins face the nearer gap. Only A's lookup stages cross B: 11 address wires and 8 correction wires a copy and the 72-wire write port once, about a quarter of the 619 M2 and M4 tracks of the two gaps. The pin strip is a placement region for A's lookup stages until the clock tree, M2 and M4 are blocked over B's narrow gaps, and a soft blockage of 1.08 um keeps the placer back from B's pin edge. The logic strip between B and the inner edge, 28 um wide, holds the slices.
 
-In the wide outline the copies stand in five back-to-back pairs against the inner edge at two slice pitches (37.3 um), which leaves about 18 um of rows between pairs and 8 um at each end, and one strip of rows along the arm beside the pairs. Everything that runs along the arm passes that strip or the pairs, which block M1 to M4, so the wide outline routes on M6 as well. The samples, decisions and control enter the strip from the outer edge, and the updates and refresh reach the pairs' pins over them.
+In the wide outline the copies stand in five back-to-back pairs against the inner edge at two slice pitches (37.3 um), which leaves about 18 um of rows between pairs and 8 um at each end, and one strip of rows along the arm beside the pairs. Everything that runs along the arm passes that strip, since the pairs block M1 to M4 and M5 runs across the arm, so the strip is the arm's busiest region and repair before routing aims 20 ps above zero there. The samples, decisions and control enter the strip from the outer edge, and the updates and refresh reach the pairs' pins over them on M5.
 
 Inside UPD the input registers lie along each edge, the crossbar and arbiters at the centre, and the sixteen banks in four groups of four with their pins toward the centre.
 
@@ -260,8 +260,7 @@ Layers
 ==================================== ============== =================
 Level                                Signal routing Supply pins
 ==================================== ============== =================
-``luteq_eq_tall``                    M1 to M5       M5
-``luteq_eq_wide``                    M1 to M6       M6
+``luteq_eq_tall``, ``luteq_eq_wide`` M1 to M5       M5
 ``luteq_upd``                        M1 to M6       M6
 ``luteq``                            M1 to M7       mesh on M8 and M9
 ==================================== ============== =================
@@ -370,7 +369,7 @@ Flat timing with extracted parasitics across all levels is the timing that count
 Power
 -----
 
-The top's mesh runs M8 horizontal and M9 vertical straps over the whole die for VDD and VSS. It is fed along the M9 strap segments under each bump of a regular bump grid that stands for the module's supply, and never over all straps, which would hide the drop along them. The mesh reaches the tall EQs' supply pins on M5 and the wide EQs' and UPD's pins on M6 through via stacks, and the rows of the bands and channels through straps of their own.
+The top's mesh runs M8 horizontal and M9 vertical straps over the whole die for VDD and VSS. It is fed along the M9 strap segments under each bump of a regular bump grid that stands for the module's supply, and never over all straps, which would hide the drop along them. The mesh reaches the EQ supply pins on M5 and the UPD pins on M6 through via stacks, and the rows of the bands and channels through straps of their own.
 
 Static IR drop is at most 3% per rail. The drops of the levels add, so the limit is shared as 2.5% for the top and 0.5% for each partition. IR analysis takes 1.1 mW for each ``fakeregfile_128x64`` and 0.7 mW for each ``fakeregfile_64x64``, both estimates. That is 11 mW for each EQ, 11.2 mW for UPD and 55.2 mW for the lane, about 0.58 W/mm2 over the die from the SRAMs, and about 1.3 W/mm2 with the clock network (estimate). The mesh pitch is therefore set from a first IR run rather than from a default.
 
@@ -379,8 +378,7 @@ The first run drew 0.616 W, about 6.3 W/mm2, because sign-off adds the estimates
 ===================== ================================================ ==============================
 Level                 Straps (width at pitch, per VDD and VSS pair)    Feed
 ===================== ================================================ ==============================
-``luteq_eq_tall``     M5 0.408 um at 2.976 um (supply pins)            top's M6 straps over the pins
-``luteq_eq_wide``     M5 0.408 um at 2.976 um, M6 0.288 um at 5.4 um   top's M7 straps over the pins
+``luteq_eq_*``        M5 0.408 um at 2.976 um (supply pins)            top's M6 straps over the pins
 ``luteq_upd``         M5 0.312 um at 1.488 um, M6 0.608 um at 2.7 um   top's M7 straps over the pins
 ``luteq``             M5 0.12 um at 2.976 um in the channels,          bumps
                       M6 0.416 um and M7 0.544 um at 2.7 um,

@@ -15,10 +15,8 @@ UTILIZATION = {"luteq_eq_wide": 63.0, "luteq_eq_tall": 63.0, "luteq_upd": 56.0}
 UTILIZATION_BELOW = 8.0
 UTILIZATION_ABOVE = 10.0
 
-# the wide arm's along-arm wires all pass beside its pairs, which block M1
-# to M4, so it routes and takes its supply pins on M6 like UPD
-TOP_LAYER = {"luteq_eq_wide": "M6", "luteq_eq_tall": "M5", "luteq_upd": "M6", "luteq": "M7"}
-SUPPLY_PIN_LAYER = {"luteq_eq_wide": "M6", "luteq_eq_tall": "M5", "luteq_upd": "M6"}
+TOP_LAYER = {"luteq_eq_wide": "M5", "luteq_eq_tall": "M5", "luteq_upd": "M6", "luteq": "M7"}
+SUPPLY_PIN_LAYER = {"luteq_eq_wide": "M5", "luteq_eq_tall": "M5", "luteq_upd": "M6"}
 LOWEST_LAYER = "M2"
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 

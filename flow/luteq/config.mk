@@ -23,7 +23,7 @@ export ADDITIONAL_LIBS =
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_slow.lib))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_fast.lib))
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach block,$(PARTITIONS),$(call PARTITION_VIEW,$(block),_typical.lib))
-export PARTITION_SUPPLY_LAYER = luteq_eq_wide M6 luteq_eq_tall M5 luteq_upd M6
+export PARTITION_SUPPLY_LAYER = luteq_eq_wide M5 luteq_eq_tall M5 luteq_upd M6
 export ADDITIONAL_GDS = $(foreach block,$(PARTITIONS),$(PROJECT_DIR)/build/pnr/$(block)/$(block)_in_top.gds)
 
 # power and routing
