@@ -33,9 +33,12 @@ export MACRO_VIA_AT_END = 1
 
 # power and routing
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_eq.tcl
-# M6 as well, since everything that runs along the arm must pass the pairs,
-# which block M1 to M4 (run inner_pairs_m6)
-export MAX_ROUTING_LAYER = M6
+export MAX_ROUTING_LAYER = M5
+
+# everything that runs along the arm passes the strip beside the pairs, and
+# the detours there cost one adder path 22 ps from global route to the
+# extracted layout, so repair before routing aims 20 ps above zero
+export SETUP_SLACK_MARGIN = 20
 
 # placement: at a higher target density the logic packed into the middle
 # of the outline and overflowed the global route there
