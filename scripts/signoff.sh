@@ -7,6 +7,10 @@ cd "$(dirname "$0")/.."
 make=${SIGNOFF_MAKE:-make}
 signoff=${SIGNOFF:-signoff}
 threads=${THREADS:-4}
+# sign-off runs may take more cores than the builds, whose results do not depend on them
+signoff_threads=${SIGNOFF_THREADS:-$threads}
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv
+record_flag=${SIGNOFF_RECORD:+--record}
 partitions="luteq_eq_wide luteq_eq_tall luteq_upd"
 levels="$partitions luteq"
 
@@ -37,13 +41,18 @@ eco_netlist() {
 }
 
 # layout, the partitions with their abstracts, then the top on them
-for level in $partitions; do
-  run "layout_$level" $make "final-$level" "abstract-$level"
-  if [ -n "$(eco_netlist "$level")" ]; then
-    run "eco_$level" $make -f flow/eco.mk "eco-$level"
+# side by side on four cores each, as continuous integration builds them
+partition_layout() {
+  run "layout_$1" $make "final-$1" "abstract-$1" PNR_CORES=4
+  if [ -n "$(eco_netlist "$1")" ]; then
+    run "eco_$1" $make -f flow/eco.mk "eco-$1"
   fi
+}
+for level in $partitions; do
+  partition_layout "$level" &
 done
-run layout_luteq $make final-luteq
+wait
+run layout_luteq $make final-luteq PNR_CORES=8
 
 # landing gates and equivalence of the last netlist
 for level in $levels; do
@@ -55,7 +64,7 @@ done
 # sign-off, one whole run at a time
 for level in $levels; do
   start=$(date +%s)
-  $signoff run "signoff/$level.toml" -j "$threads" --out "build/signoff/$level" > "$log_dir/signoff_$level.log" 2>&1
+  $signoff run "signoff/$level.toml" -j "$signoff_threads" $record_flag --out "build/signoff/$level" > "$log_dir/signoff_$level.log" 2>&1
   verdict=$(grep -E '^SIGNOFF ' "$log_dir/signoff_$level.log" | tail -n 1)
   verdict=${verdict:-no verdict}
   if [ "$verdict" = "SIGNOFF PASS" ]; then
