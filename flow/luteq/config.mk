@@ -33,7 +33,7 @@ export MESH_PITCH = 6
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre_top.tcl
 # the 268 um die carries the same power at 1.36 times the density: at 30 um
 # it keeps eight by eight bumps, so each bump carries the current it did
-export BUMP_PITCH = 30
+export BUMP_PITCH = 24
 export BUMP_SIZE = 16
 export MAX_ROUTING_LAYER = M7
 # sign-off read 7.5 ps less setup than the flow on the configuration inputs,
