@@ -67,7 +67,7 @@ for level in $levels; do
   $signoff run "signoff/$level.toml" -j "$signoff_threads" $record_flag --out "build/signoff/$level" > "$log_dir/signoff_$level.log" 2>&1
   verdict=$(grep -E '^SIGNOFF ' "$log_dir/signoff_$level.log" | tail -n 1)
   verdict=${verdict:-no verdict}
-  if [ "$verdict" = "SIGNOFF PASS" ]; then
+  if [[ "$verdict" == "SIGNOFF PASS "* ]]; then
     record "PASS  signoff_$level  $(( $(date +%s) - start )) s, $verdict"
   else
     record "FAIL  signoff_$level  $(( $(date +%s) - start )) s, $verdict, see build/signoff/$level/report.json"
