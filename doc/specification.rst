@@ -385,7 +385,7 @@ Level                 Straps (width at pitch, per VDD and VSS pair)    Feed
                       M8 and M9 1.8 um at 6 um
 ===================== ================================================ ==============================
 
-The bumps stand on a 30 um grid centred on the die, VDD and VSS alternating, so that each rail's bumps are 42.4 um apart (64 bumps). The 268 um die carries the power of the first 313 um die at 1.36 times the density, and the 30 um grid keeps the 64 bumps of the 35 um grid there, so each bump carries the same current. Each 16 um pad feeds the two or three M9 straps of its net that pass under it, at points 2 um apart. M8 and M9 straps stay below the deck's 2 um width limit and keep the 1 um spacing that it asks of wide wires.
+The bumps stand on a 24 um grid centred on the die, VDD and VSS alternating, so that each rail's bumps are 33.9 um apart. On the 30 um grid the top read 2.88% of drop at sign-off (make signoff at commit 7f6d44a), because the solver puts each equalizer's current on its supply pins at its centre row, away from the nearest bumps. The 24 um grid read 0.21% on VDD and 0.65% on VSS on the same layout (run ir_top24). Each 16 um pad feeds the two or three M9 straps of its net that pass under it, at points 2 um apart. M8 and M9 straps stay below the deck's 2 um width limit and keep the 1 um spacing that it asks of wide wires.
 
 Test
 ----
