@@ -43,3 +43,9 @@ export SETUP_SLACK_MARGIN = 20
 # placement: at a higher target density the logic packed into the middle
 # of the outline and overflowed the global route there
 export PLACE_DENSITY_LB_ADDON = 0.10
+
+# a pair of M5 straps at each row end beside the memories, unless a regular
+# pair stands within 1.2 um of it (static drop at the slice 3 and slice 7
+# row ends, make signoff at 7f6d44a)
+export EQ_EDGE_STRAPS = 1
+export EQ_EDGE_STRAP_REACH = 1.2

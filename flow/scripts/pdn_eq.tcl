@@ -9,6 +9,75 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # wide straps, since the top reads the partition's current at its centre row
 add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 2.976 -offset 1.5
+
+# Where rows end at a memory, the regular pair nearest the end may cover the
+# rails only in part; it then gets vias on few rows, and the rails' current
+# runs up to 2.9 um to the next pair. The wide outline's clock taps and leaf
+# buffers stand at those ends, which read its worst drop. With EQ_EDGE_STRAPS
+# set, each row end at a memory gets a pair of its own, inside the rows,
+# unless a regular pair lies wholly within EQ_EDGE_STRAP_REACH of the end.
+if { [env_var_equals EQ_EDGE_STRAPS 1] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set width [expr {round(0.408 * $dbu)}]
+  set pair [expr {2 * $width + round(0.072 * $dbu)}]
+  set pitch [expr {round(2.976 * $dbu)}]
+  set first [expr {[$core xMin] + round(1.5 * $dbu) - $width / 2}]
+  set inset [expr {round(0.05 * $dbu)}]
+  set gap [expr {round(0.144 * $dbu)}]
+  set reach [expr {round($::env(EQ_EDGE_STRAP_REACH) * $dbu)}]
+  # row ends that are not the core's edges, with the direction into the rows
+  set ends [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] > [$core xMin] } {
+      dict set ends [$box xMin] 1
+    }
+    if { [$box xMax] < [$core xMax] } {
+      dict set ends [$box xMax] -1
+    }
+  }
+  set added {}
+  dict for {end side} $ends {
+    # the regular pairs near this end
+    set k [expr {($end - $first) / $pitch}]
+    set regular {}
+    for {set i [expr {$k - 2}]} {$i <= $k + 2} {incr i} {
+      lappend regular [expr {$first + $i * $pitch}]
+    }
+    set covered 0
+    foreach left $regular {
+      set near [expr {$side > 0 ? $left - $end : $end - ($left + $pair)}]
+      if { $near >= 0 && $near + $pair <= $reach } {
+        set covered 1
+      }
+    }
+    if { $covered } {
+      continue
+    }
+    # step the new pair into the rows until it clears the regular pairs
+    set step [expr {round(0.024 * $dbu)}]
+    set left [expr {$side > 0 ? $end + $inset : $end - $inset - $pair}]
+    while { 1 } {
+      set clear 1
+      foreach other $regular {
+        if { $left < $other + $pair + $gap && $other < $left + $pair + $gap } {
+          set clear 0
+        }
+      }
+      if { $clear } {
+        break
+      }
+      incr left [expr {$side * $step}]
+    }
+    set offset [expr {($left + $width / 2 - [$core xMin]) / double($dbu)}]
+    add_pdn_stripe -grid core -layer M5 -width 0.408 -spacing 0.072 -pitch 2.976 \
+      -offset $offset -number_of_straps 1
+    lappend added [format %.3f [expr {$left / double($dbu)}]]
+  }
+  utl::report "Edge strap pairs on M5 at [llength $added] row ends: $added"
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
