@@ -8,7 +8,11 @@ set block [ord::get_db_block]
 # extracted wires, port budgets against the built tree
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+if { [env_var_exists_and_non_empty ECO_SDC] } {
+  read_sdc $::env(ECO_SDC)
+} else {
+  read_sdc $::env(FLOW_SDC)
+}
 set_propagated_clock [all_clocks]
 
 proc corner_slacks { side args } {
@@ -64,8 +68,9 @@ proc report_endpoints { title pins } {
 # cell is to drive
 set endpoints {}
 set loads {}
+set hold_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ? $::env(ECO_HOLD_MARGIN) : 0}]
 foreach corner $::env(CORNERS) {
-  set paths [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+  set paths [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
     -group_path_count 1000 -endpoint_path_count 1]
   foreach path $paths {
     set pin [get_property $path endpoint]
@@ -98,13 +103,15 @@ global_route -start_incremental
 # widens the window, since the twin's setup is shorter, then up to
 # ECO_MAX_STAGES delay cells go in front of the pin, each stage of the cell
 # that scores best
+set flop_twins [expr {![env_var_exists_and_non_empty ECO_FLOP_TWINS] || $::env(ECO_FLOP_TWINS)}]
 set swapped 0
 set resized 0
 set buffers {}
 foreach pin $endpoints load $loads {
   set cell [get_cells -of_objects $load]
   set master [get_property $cell ref_name]
-  if { ![$pin is_top_level_port] && [regexp {^(SDFH\w+_ASAP7_75t_)(L|R)$} $master -> stem] } {
+  if { $flop_twins && ![$pin is_top_level_port]
+      && [regexp {^(SDFH\w+_ASAP7_75t_)(L|R)$} $master -> stem] } {
     set window [eco_window $pin]
     set launch [launch_slack $cell]
     replace_cell $cell ${stem}SL
@@ -216,6 +223,12 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_endpoints "the same endpoints after the change" $endpoints
 report_design_area
 
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog $::env(RESULTS_DIR)/6_final.v
+# a change inside the flow writes the routed stage again, which the final
+# stage then reads as it would the router's
+if { [env_var_exists_and_non_empty ECO_OUTPUT] } {
+  write_db $::env(ECO_OUTPUT)
+} else {
+  write_db $::env(RESULTS_DIR)/6_final.odb
+  write_def $::env(RESULTS_DIR)/6_final.def
+  write_verilog $::env(RESULTS_DIR)/6_final.v
+}
