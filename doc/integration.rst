@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The lane equalizer ``luteq`` is a hard block of 313 x 313 um in ASAP7, one for each lane of the module DSP. It runs on the single clock ``clk`` at 709 ps and has no asynchronous clock. Samples enter on the west edge from timing recovery, decisions leave on the east edge to the FEC, and the configuration stream, scan and reset use the south edge. The clock enters at the south-west corner. The block routes up to M7 and carries its supply mesh on M8 and M9. Its behaviour at the ports is specified in Interface and behaviour, and its design in Design specification.
+The lane equalizer ``luteq`` is a hard block of 268 x 268 um in ASAP7, one for each lane of the module DSP. It runs on the single clock ``clk`` at 709 ps and has no asynchronous clock. Samples enter on the west edge from timing recovery, decisions leave on the east edge to the FEC, and the configuration stream, scan and reset use the south edge. The clock enters at the south-west corner. The block routes up to M7 and carries its supply mesh on M8 and M9. Its behaviour at the ports is specified in Interface and behaviour, and its design in Design specification.
 
 Clock
 -----
@@ -197,7 +197,7 @@ Hand-off views
 
 Every view is listed in ``build/handoff/manifest.csv`` with its SHA-256, its source file, the layout or sign-off run folder that made it and the commit of the checkout that holds the source. A layout file whose digest differs from the one that its sign-off run recorded fails the hand-off, so parasitics and abstracts always belong to the layout handed over. The SDCs source the sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not copied and must be provided by the receiver's timer. The lane itself has no abstract or timing model of its own yet, so the chip reads it from its DEF or GDS with the partitions' abstracts. Until every level signs off, the views are handed over as not signed off, and the manifest gives each sign-off run's verdict beside the views that it made.
 
-The lane's supply straps are the M9 straps of its mesh, 1.8 um wide at a 6 um pitch, VDD and VSS alternating. Its drop figures assume bumps of 16 um on a 35 um grid centred on the die, VDD and VSS alternating like a chessboard, each bump over the pair of M9 straps nearest its grid line and feeding the straps of its own net under its pad. A coarser bump grid raises the drop at the partitions.
+The lane's supply straps are the M9 straps of its mesh, 1.8 um wide at a 6 um pitch, VDD and VSS alternating. Its drop figures assume bumps of 16 um on a 24 um grid centred on the die, VDD and VSS alternating like a chessboard, so that each rail's bumps are 33.9 um apart. Each bump feeds the M9 straps of its own net that pass under its pad, at points 2 um apart (the feed points of the top's sign-off configuration, written by ``make bump-sources``). A coarser grid raises the drop at the partitions: on a 30 um grid the top read 2.88% of drop, against its share of 2.5% (Design specification, section Power).
 
 Partition abstracts
 ~~~~~~~~~~~~~~~~~~~

@@ -11,6 +11,8 @@ threads=${THREADS:-4}
 signoff_threads=${SIGNOFF_THREADS:-$threads}
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv
 record_flag=${SIGNOFF_RECORD:+--record}
+# SIGNOFF_RELEASE=1 applies the release bars, under which no item may stay open
+release_flag=${SIGNOFF_RELEASE:+--release}
 partitions="luteq_eq_wide luteq_eq_tall luteq_upd"
 levels="$partitions luteq"
 
@@ -64,7 +66,7 @@ done
 # sign-off, one whole run at a time
 for level in $levels; do
   start=$(date +%s)
-  $signoff run "signoff/$level.toml" -j "$signoff_threads" $record_flag --out "build/signoff/$level" > "$log_dir/signoff_$level.log" 2>&1
+  $signoff run "signoff/$level.toml" -j "$signoff_threads" $record_flag $release_flag --out "build/signoff/$level" > "$log_dir/signoff_$level.log" 2>&1
   verdict=$(grep -E '^SIGNOFF ' "$log_dir/signoff_$level.log" | tail -n 1)
   verdict=${verdict:-no verdict}
   if [[ "$verdict" == "SIGNOFF PASS "* ]]; then
