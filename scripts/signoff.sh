@@ -11,8 +11,13 @@ threads=${THREADS:-4}
 signoff_threads=${SIGNOFF_THREADS:-$threads}
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv
 record_flag=${SIGNOFF_RECORD:+--record}
-# SIGNOFF_RELEASE=1 applies the release bars, under which no item may stay open
+# SIGNOFF_RELEASE=1 applies the release bars, under which no item may stay open;
+# a release compares its figures with the committed record, so it cannot record
 release_flag=${SIGNOFF_RELEASE:+--release}
+if [ -n "$record_flag" ] && [ -n "$release_flag" ]; then
+  echo "SIGNOFF_RECORD and SIGNOFF_RELEASE exclude each other: record first, commit runs/signoff.csv, then release" >&2
+  exit 2
+fi
 partitions="luteq_eq_wide luteq_eq_tall luteq_upd"
 levels="$partitions luteq"
 
