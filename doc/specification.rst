@@ -268,7 +268,7 @@ Level                                Signal routing Supply pins
 Clocking
 --------
 
-``clk`` is the only clock. It enters at the south-west corner from the lane clock divider. The top builds a trunk from the corner pin along the west band and the south-west seam to a ring in the channels around UPD, and from the ring a balanced distribution to each partition's clock pin and to the top's own register groups in the bands. The farthest partition pin, in the middle of EQ3's inner edge at about (198, 227) um, is about 420 um from the corner along that route. The top's tree is balanced against each partition's own insertion delay, taken from its timing view.
+``clk`` is the only clock. It enters at the south-west corner from the lane clock divider. The top's tree is built by the tree builder from the corner pin, with a skew target of 80 ps, over the top's own registers and each partition's clock pin, and it is balanced against each partition's own insertion delay, taken from its timing view. The farthest partition pin, in the middle of EQ3's inner edge at about (198, 227) um, is about 420 um from the corner pin. A designed trunk along the west band and the south-west seam to a ring around UPD, with balanced taps, was built by the flow setting ``CLOCK_TRUNK`` and judged against the stock tree on both dies. On the 268 um die it met the plan's split and lowered the skew across the hierarchy at global route, but took 490 more hold buffers and missed hold at the fast corner where the stock tree met it, so the stock tree is used (record Top clock trunk against the stock tree).
 
 .. list-table::
    :header-rows: 1

@@ -92,3 +92,7 @@ inner_pairs_61,luteq_eq_wide,3_place,0,0,-9.6,725,,6177,trial global route; 61.5
 inner_pairs_66,luteq_eq_wide,3_place,0,0,-11.4,858,,6174,trial global route; 66 um short side; arm 199 um; overflow under pairs 1 to 3
 half_straps,luteq_eq_tall,3_place,0,0,-5.1,8,,6203,"trial global route; 53.5 um; diagnostic only, M5 straps at twice the pitch from a copy of the grid script outside the repository"
 half_straps,luteq_eq_wide,3_place,0,0,-13,3053,,6180,"trial global route; 53.5 um; diagnostic only, M5 straps at twice the pitch from a copy of the grid script outside the repository"
+edge_straps,luteq_eq_wide,signoff,9.7,0,9.1,0,0,3536,"whole sign-off with strap pairs at the row ends beside the memories; drop 0.179% VDD and 0.189% VSS; failed only on the stale pending row and the recorded cell area"
+top_eco_flow_budgets,luteq,6_final,-48.7,,6.1,,0,,"hold change against the flow's budgets (sample minimum widened by 50 ps), fast corner alone: 246 endpoints, 492 delay cells; setup at SS missed on the configuration and sample inputs; not taken"
+top_eco_three_corners,luteq,6_final,0.0,0,1.9,,0,,"hold change against the flow's budgets at three corners: 248 flops swapped to SLVT, 9 delay cells; hold at SS fell from 28.9 to 15.9 ps; not taken"
+top_eco_func,luteq,6_final,0.0,0,6.0,,0,,"hold change against the functional budgets at three corners: 2 SLVT flops and 2 delay cells on config_in_data[4] and [6]; sign-off slack alone: hold at FF +2.3 ps, setup at SS 0.0 ps (latch)"
