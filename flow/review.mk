@@ -30,3 +30,17 @@ HOLD_LAYOUTS ?= build/pnr
 .PHONY: hold-buffers
 hold-buffers: scripts/hold_buffers.py $(foreach level,$(PNR_LEVELS),$(HOLD_LAYOUTS)/$(level)/final.def)
 	python3 scripts/hold_buffers.py --layouts $(HOLD_LAYOUTS) $(PNR_LEVELS)
+
+# the top's hold buffers traced to their endpoints and launches, with clock
+# arrivals from one corner a session, under the functional and the flow budgets
+HOLD_ANALYSIS_RUNS = fast_func slow_func fast_flow slow_flow
+
+.PHONY: hold-analysis
+hold-analysis: build/pnr/luteq/results/asap7/luteq/base/6_final.odb
+	mkdir -p build/hold_analysis
+	@$(foreach run,$(HOLD_ANALYSIS_RUNS), \
+	  PROJECT=$(CURDIR) OUT_DIR=$(CURDIR)/build/hold_analysis CORNER=$(firstword $(subst _, ,$(run))) \
+	  MODE=$(lastword $(subst _, ,$(run))) WIRES=rcx OUT=$(CURDIR)/build/hold_analysis/$(run).tsv \
+	  $(PNR_EXE) -exit -no_init -threads 2 scripts/hold_analysis/collect.tcl \
+	  > build/hold_analysis/$(run).log 2>&1 || { tail -n 5 build/hold_analysis/$(run).log; exit 1; };)
+	python3 scripts/hold_analysis/analyze.py | tee build/hold_analysis/analysis.txt
