@@ -117,7 +117,7 @@ The plan was reviewed against the requirements before design work began, by work
      - The same power on 71,824 um2 instead of 97,969 um2 raises the power density 1.36 times. With the mesh and bump pitch unchanged, the top's drop of 2.22% would scale to about 3.0%, over its 2.5% share, and the sum over the levels would near 3.5% against 3% per rail.
      - high
      - The outline is taken only with a top drop run on the new die within its share. The bump grid went from 35 to 30 um, which keeps 64 bumps on the smaller die, and the top then read 2.88% at sign-off, because the solver feeds each equalizer's current in at its centre row, away from the bumps. On a 24 um grid (33.9 um between a rail's bumps) it reads within its share. The EQ straps keep their width, since M5 runs along the tall arm and crosses no column of copies. The wide arm's row ends beside its memories get strap pairs of their own (record Supply straps at the wide arm's row ends).
-     - sign-off ir at every level on the new outline, and the own sum of the levels' drops against 3% per rail (record Narrow equalizer arms, section Routed on the narrow outline)
+     - sign-off ir at every level on the new outline, and the own sum of the levels' drops against 3% per rail: on the 24 um grid the top read 2.10% and the sum 2.42% on VDD (record Sign-off at every level)
    * - F2
      - At about 530 ps of insertion a decision register launching from the balanced tree meets a 320 ps output delay only if the delay counts from the mean clock arrival at the lane's port registers, not from the corner pin.
      - none

@@ -13,7 +13,7 @@ Insertion from the ``clk`` pin to any flop or SRAM is at most 650 ps, planned as
 Port timing
 -----------
 
-Port delays count from the mean clock arrival at the lane's port registers. Each neighbour must clock its port registers within the range below around that arrival. The ranges are derived from the port budgets in Design specification, section Timing budgets, and are checked by the flat timing run of the lane (``make flat-timing``).
+Port delays count from the mean clock arrival at the lane's port registers. Each neighbour must clock its port registers within the range below around that arrival. The ranges are derived from the port budgets in Design specification, section Timing budgets, and are checked by the flat timing run of the lane (``make flat-timing``). On the layout of commit ``044b071`` two of them are not met (run ``make signoff`` at that commit, flat timing): the sample inputs meet hold with timing recovery's registers clocked up to 19.2 ps before the reference at the fast corner, not 43 ps, and the configuration inputs meet setup with the controller's registers clocked up to 1.6 ps after it at the slow corner, not 2 ps. Both stand as open items of the lane.
 
 ================= ===================== ===================
 Neighbour         Earliest              Latest
@@ -97,15 +97,15 @@ Order Pins (south to north)       Symbols      Produced by                Route 
 
 The south edge carries ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and both configuration streams. Their order is free and is given by the pin files.
 
-The positions below are those of the routed top in layout run ``build/pnr/luteq`` at commit 801d938 (313 um die), as ``scripts/pin_order.py`` wrote them with the hand-off of run record Hand-off trial. They will move with the outlines. Centres are in um from the die's lower left corner, and each row gives the first and last pin of a run of bits in order along the edge.
+The positions below are those of the routed top of run ``make signoff`` at commit ``044b071`` (record Sign-off at every level), as ``scripts/pin_order.py`` wrote them with its hand-off. Centres are in um from the die's lower left corner, and each row gives the first and last pin of a run of bits in order along the edge.
 
 ===== ==================== ========== ===== ================== ==================
 Edge  Pins                 Bits       Layer First pin (um)     Last pin (um)
 ===== ==================== ========== ===== ================== ==================
-east  ``decision_data``    20 to 59   M4    (312.958, 1.980)   (312.958, 154.524)
-east  ``decision_valid``              M4    (312.958, 156.492)
-east  ``decision_data``    60 to 79   M4    (312.958, 158.460) (312.958, 232.812)
-east  ``decision_data``    0 to 19    M4    (312.958, 236.700) (312.958, 311.052)
+east  ``decision_data``    20 to 59   M4    (267.958, 1.692)   (267.958, 132.348)
+east  ``decision_valid``              M4    (267.958, 133.980)
+east  ``decision_data``    60 to 79   M4    (267.958, 135.660) (267.958, 199.308)
+east  ``decision_data``    0 to 19    M4    (267.958, 202.668) (267.958, 266.316)
 south ``clk``                         M5    (1.020, 0.042)
 south ``rst_n``                       M5    (90.396, 0.042)
 south ``config_in_valid``             M5    (91.212, 0.042)
@@ -117,11 +117,11 @@ south ``config_out_data``  0 to 31    M5    (120.540, 0.042)   (145.740, 0.042)
 south ``scan_en``                     M5    (146.556, 0.042)
 south ``scan_in``          0 to 7     M5    (147.372, 0.042)   (153.084, 0.042)
 south ``scan_out``         0 to 7     M5    (153.900, 0.042)   (159.612, 0.042)
-west  ``sample_data``      160 to 239 M4    (0.042, 0.492)     (0.042, 77.772)
-west  ``sample_data``      80 to 159  M4    (0.042, 78.732)    (0.042, 156.012)
-west  ``sample_valid``                M4    (0.042, 156.492)
-west  ``sample_data``      0 to 79    M4    (0.042, 156.972)   (0.042, 234.252)
-west  ``sample_data``      240 to 319 M4    (0.042, 235.260)   (0.042, 312.492)
+west  ``sample_data``      160 to 239 M4    (0.042, 0.492)     (0.042, 66.588)
+west  ``sample_data``      80 to 159  M4    (0.042, 67.404)    (0.042, 133.596)
+west  ``sample_valid``                M4    (0.042, 133.980)
+west  ``sample_data``      0 to 79    M4    (0.042, 134.412)   (0.042, 200.604)
+west  ``sample_data``      240 to 319 M4    (0.042, 201.420)   (0.042, 267.516)
 ===== ==================== ========== ===== ================== ==================
 
 Partition port budgets
@@ -195,7 +195,7 @@ Hand-off views
      - one pin file per edge (``west.csv``, ``east.csv``, ``south.csv``) and the grouped table
      - the top's routed DEF
 
-Every view is listed in ``build/handoff/manifest.csv`` with its SHA-256, its source file, the layout or sign-off run folder that made it and the commit of the checkout that holds the source. A layout file whose digest differs from the one that its sign-off run recorded fails the hand-off, so parasitics and abstracts always belong to the layout handed over. The SDCs source the sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not copied and must be provided by the receiver's timer. The lane itself has no abstract or timing model of its own yet, so the chip reads it from its DEF or GDS with the partitions' abstracts. Until every level signs off, the views are handed over as not signed off, and the manifest gives each sign-off run's verdict beside the views that it made.
+Every view is listed in ``build/handoff/manifest.csv`` with its SHA-256, its source file, the layout or sign-off run folder that made it and the commit of the checkout that holds the source. A layout file whose digest differs from the one that its sign-off run recorded fails the hand-off, so parasitics and abstracts always belong to the layout handed over. The SDCs source the sign-off's helper for the mean clock arrival (``/opt/signoff/sdc.tcl``), which is not copied and must be provided by the receiver's timer. The lane itself has no abstract or timing model of its own yet, so the chip reads it from its DEF or GDS with the partitions' abstracts. The manifest gives each sign-off run's verdict beside the views that it made.
 
 The lane's supply straps are the M9 straps of its mesh, 1.8 um wide at a 6 um pitch, VDD and VSS alternating. Its drop figures assume bumps of 16 um on a 24 um grid centred on the die, VDD and VSS alternating like a chessboard, so that each rail's bumps are 33.9 um apart. Each bump feeds the M9 straps of its own net that pass under its pad, at points 2 um apart (the feed points of the top's sign-off configuration, written by ``make bump-sources``). A coarser grid raises the drop at the partitions: on a 30 um grid the top read 2.88% of drop, against its share of 2.5% (Design specification, section Power).
 
@@ -222,7 +222,7 @@ Update bound
 
 The specification bounds the time from an update leaving its equalizer to its write into the master bank at 7 cycles (Interface and behaviour, section Update partition). The latency bench monitors the EQ update ports, the arbiters' requests and grants and each bank's write pins, matches every accepted update with its write and checks the written entry against a model of the bank. It fails on a latency over 7 cycles and on any (EQ, bank) pair without a written update. ``make latency`` runs it on the RTL, and ``make latency-netlist`` on the routed netlists of all four levels (``results/asap7/LEVEL/base/6_final.v`` under ``LATENCY_LAYOUTS``) with the kit's cell models and the register file models of the netlist simulations. On the netlists the grants are read from the arbiters' decision registers, one cycle after the decision. Its traffic (``LATENCY_TRAFFIC=pairs``) is the light frames on two background codes, 84 frames that reach all 64 pairs.
 
-On the netlists of layout runs ``build/pnr/luteq``, ``luteq_eq_tall``, ``luteq_eq_wide`` and ``luteq_upd`` at commit 801d938, every pair has a worst latency of 5 cycles against the bound of 7 (run record Hand-off trial):
+On the routed netlists of the four levels from run ``make signoff`` at commit ``044b071`` (the top's with its hold change), every pair has a worst latency of 5 cycles against the bound of 7 (``make latency-netlist``, 84 frames, 293 updates written and matched):
 
 === == == == == == == == == == == === === === === === ===
 EQ  b0 b1 b2 b3 b4 b5 b6 b7 b8 b9 b10 b11 b12 b13 b14 b15
@@ -240,15 +240,15 @@ Farthest bank
 
 ``make bank-paths`` times each quadrant's update path to its farthest master bank flat, with the extracted parasitics of every level at SS and FF in mode ``func``. The farthest bank is the one whose centre is farthest (Manhattan distance) from the mean of the EQ's update output pins, both taken from the layouts. The path is followed through its register stages (U1 input register, U2 decision, bank pins), and the worst path of any stage is reported. The top-level wire is the routed length of the top's nets on that path, and the crossing wire that of the worst path of the first stage, from the EQ to UPD's input registers.
 
-The figures are from the sign-off runs ``build/signoff/LEVEL`` of the layouts at commit 801d938 (run record Hand-off trial):
+The figures are from the sign-off runs ``build/signoff/LEVEL`` of run ``make signoff`` at commit ``044b071`` (``make bank-paths`` in its own checks):
 
-======== ============== ======== ======== ======= ======== ======= ==================================================== ======== =============
-Quadrant Farthest bank  Distance Setup SS Hold SS Setup FF Hold FF Worst setup path at SS                               Top wire Crossing wire
-======== ============== ======== ======== ======= ======== ======= ==================================================== ======== =============
-EQ0      ``g_bank[12]`` 211.8 um 34.7 ps  66.1 ps 318.4 ps 24.5 ps ``g_input[0].u_input.word[20]`` to ``raddr_in[2]``   0 um     66.8 um
-EQ1      ``g_bank[8]``  212.0 um 19.5 ps  56.4 ps 314.0 ps 24.0 ps ``g_bank[8].u_arbiter.winner[2]`` to ``raddr_in[0]`` 0 um     126.1 um
-EQ2      ``g_bank[0]``  211.7 um 23.8 ps  61.7 ps 307.9 ps 21.2 ps ``g_bank[0].u_arbiter.winner[2]`` to ``raddr_in[4]`` 0 um     82.9 um
-EQ3      ``g_bank[4]``  211.6 um 32.9 ps  64.7 ps 297.6 ps 20.5 ps ``g_bank[4].u_arbiter.winner[3]`` to ``raddr_in[4]`` 0 um     94.8 um
-======== ============== ======== ======== ======= ======== ======= ==================================================== ======== =============
+======== ============== ======== ======== ======= ======== ======= ====================================================== ======== =============
+Quadrant Farthest bank  Distance Setup SS Hold SS Setup FF Hold FF Worst setup path at SS                                 Top wire Crossing wire
+======== ============== ======== ======== ======= ======== ======= ====================================================== ======== =============
+EQ0      ``g_bank[12]`` 200.6 um 37.5 ps  69.3 ps 310.1 ps 21.7 ps ``g_bank[12].u_arbiter.winner[4]`` to ``raddr_in[3]``  0 um     70.1 um
+EQ1      ``g_bank[8]``  200.8 um 29.3 ps  48.5 ps 314.5 ps 22.1 ps ``g_input[1].u_input.request[104]`` to ``winner[2]``   0 um     74.6 um
+EQ2      ``g_bank[0]``  200.6 um 21.1 ps  65.0 ps 302.4 ps 23.0 ps ``g_bank[0].u_arbiter.winner[2]`` to ``raddr_in[1]``   0 um     69.4 um
+EQ3      ``g_bank[4]``  200.1 um 29.0 ps  55.8 ps 303.6 ps 17.1 ps ``g_bank[4].u_arbiter.winner[0]`` to ``raddr_in[4]``   0 um     57.2 um
+======== ============== ======== ======== ======= ======== ======= ====================================================== ======== =============
 
-Every start and end point lies in ``u_upd``, and the end point is a read address pin of the named bank's ``u_bank.u_ram.u_macro``. The worst setup path of each quadrant starts and ends inside UPD, so it has no top-level wire, and its slack rests on the register file's typical view. The crossing stage, which carries the top-level wire, keeps 154 to 181 ps of setup at SS.
+Every start and end point lies in ``u_upd``. For EQ0, EQ2 and EQ3 the end point is a read address pin of the named bank's ``u_bank.u_ram.u_macro``, and for EQ1 it is the bank's arbiter (``g_bank[8].u_arbiter.winner[2]``). The worst setup path of each quadrant starts and ends inside UPD, so it has no top-level wire, and where it ends at the register file its slack rests on the register file's typical view. The crossing stage, which carries the top-level wire, keeps 158.8 to 223.6 ps of setup at SS.

@@ -96,3 +96,7 @@ edge_straps,luteq_eq_wide,signoff,9.7,0,9.1,0,0,3536,"whole sign-off with strap 
 top_eco_flow_budgets,luteq,6_final,-48.7,,6.1,,0,,"hold change against the flow's budgets (sample minimum widened by 50 ps), fast corner alone: 246 endpoints, 492 delay cells; setup at SS missed on the configuration and sample inputs; not taken"
 top_eco_three_corners,luteq,6_final,0.0,0,1.9,,0,,"hold change against the flow's budgets at three corners: 248 flops swapped to SLVT, 9 delay cells; hold at SS fell from 28.9 to 15.9 ps; not taken"
 top_eco_func,luteq,6_final,0.0,0,6.0,,0,,"hold change against the functional budgets at three corners: 2 SLVT flops and 2 delay cells on config_in_data[4] and [6]; sign-off slack alone: hold at FF +2.3 ps, setup at SS 0.0 ps (latch)"
+signoff_every_level,luteq_eq_wide,signoff,9.7,0,9.1,0,0,3536,"make signoff at 044b071, whole sign-off with --record; SIGNOFF PASS; drop 0.179%; 2104 hold buffers (make hold-buffers)"
+signoff_every_level,luteq_eq_tall,signoff,12.9,0,8.2,0,0,3506,"make signoff at 044b071, whole sign-off with --record; SIGNOFF PASS; drop 0.315%; 2126 hold buffers (make hold-buffers)"
+signoff_every_level,luteq_upd,signoff,4.9,0,8.9,0,0,5102,"make signoff at 044b071, whole sign-off with --record; SIGNOFF PASS; drop 0.301%; 2357 hold buffers (make hold-buffers)"
+signoff_every_level,luteq,signoff,0.0,0,2.3,0,0,2478,"make signoff at 044b071, whole sign-off with --record; SIGNOFF PASS; drop 2.102%; goals and levels pass; 4444 hold buffers (make hold-buffers)"
