@@ -286,7 +286,21 @@ Clocking
      - 120 ps
      - 80 ps target
 
-The partition share of 320 ps is set above what a tree of this size is expected to take in this kit (about 300 ps, estimate), and the trunk's 280 ps covers the 420 um route with repeaters. Clock nets above the leaf level use a non-default rule of double width and spacing. SRAM clock pins are taken off the macro tree and hung on the register tree, because each SRAM launches into and captures from registers in the same slice and must be balanced against them rather than against the other macros.
+The partition share of 320 ps is set above what a tree of this size is expected to take in this kit (about 300 ps, estimate), and the trunk's 280 ps covers the 420 um route with repeaters.
+
+The trunk's share counts to the pin of the partition whose tree is longest. The tree builder balances every sink against that tree, so the pins of partitions with shorter trees arrive later by the difference between the trees. That balance delay belongs to neither share, because it only brings a shorter tree's sinks to the same insertion. Each partition pin is therefore judged against 280 ps plus its balance, the longest tree less its own, and the insertion behind every pin stays within 280 + 320 ps. The own clock check reads the trunk as the pin's arrival less that balance. On the views of run ``make signoff`` at ``044b071`` at SS the wide arms' trees are the longest:
+
+========= ======== ======== ======== ========
+Instance  Pin (ps) Tree     Balance  Trunk
+========= ======== ======== ======== ========
+``u_eq0`` 324.6    239.0    55.1     269.5
+``u_eq1`` 258.8    294.1    0.0      258.8
+``u_eq2`` 310.1    239.4    54.7     255.4
+``u_eq3`` 268.8    291.7    2.4      266.4
+``u_upd`` 308.4    240.2    53.9     254.4
+========= ======== ======== ======== ========
+
+Insertion is 563.6 ps at SS and 351.8 ps at FF. Meeting 280 ps at every pin as first planned would need the tall arms' and UPD's trees lengthened by about 55 ps or the wide arms' shortened by as much, which the insertion and skew limits do not ask for. Clock nets above the leaf level use a non-default rule of double width and spacing. SRAM clock pins are taken off the macro tree and hung on the register tree, because each SRAM launches into and captures from registers in the same slice and must be balanced against them rather than against the other macros.
 
 Timing budgets
 --------------

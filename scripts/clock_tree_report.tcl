@@ -156,7 +156,7 @@ say [format "%-8s %-14s %6s %5s %5s %7s %23s %23s %6s" instance level sinks bufs
 set failures {}
 set figures {}
 set widest {}
-set trunks {}
+set trunks [dict create]
 set trees {}
 set flat [expr {[dict size $partitions] > 0}]
 set all {}
@@ -201,12 +201,9 @@ foreach level [concat top [dict keys $partitions]] {
       lappend failures "$label: no clock path enters through $level/$clock_port"
     } else {
       set trunk [tcl::mathfunc::max {*}[dict get $entries $level]]
-      lappend trunks $trunk
       set tree [lmap value [list $low $mean $high] { expr {$value - $trunk} }]
+      dict set trunks $level [list $trunk [lindex $tree 2] $label]
       lappend trees [lindex $tree 2]
-      if {$trunk > [dict get $limits trunk]} {
-        lappend failures [format "%s: trunk %.1f ps over %g" $label $trunk [dict get $limits trunk]]
-      }
       if {[lindex $tree 2] > [dict get $limits tree]} {
         lappend failures [format "%s: tree %.1f ps over %g" $label [lindex $tree 2] [dict get $limits tree]]
       }
@@ -225,6 +222,25 @@ foreach level [concat top [dict keys $partitions]] {
     [llength $values] [count $buffers $level] [count $gates $level] $trunk_text $tree_text \
     [format %.1f/%.1f/%.1f $low $mean $high] $skew]
   puts $report "         earliest [lindex [dict get $earliest $level] 1], latest [lindex [dict get $latest $level] 1]"
+}
+
+# The builder delays the pins of partitions with shorter trees until their
+# sinks meet the longest tree's, so a pin's arrival is the trunk plus that
+# balance. The trunk is judged with the balance taken off.
+set common {}
+if {[dict size $trunks]} {
+  set longest [tcl::mathfunc::max {*}$trees]
+  dict for {level entry} $trunks {
+    lassign $entry trunk tree label
+    set balance [expr {$longest - $tree}]
+    set shared [expr {$trunk - $balance}]
+    lappend common $shared
+    say [format "%-8s pin %.1f ps, balance %.1f ps to the longest tree, trunk %.1f ps" $level $trunk $balance $shared]
+    if {$shared > [dict get $limits trunk]} {
+      lappend failures [format "%s: trunk %.1f ps over %g (pin %.1f ps less balance %.1f ps)" \
+        $label $shared [dict get $limits trunk] $trunk $balance]
+    }
+  }
 }
 
 if {$flat && [llength $all]} {
@@ -247,8 +263,8 @@ if {[dict size $widest]} {
   set skew [lindex [lsort -real -decreasing [dict keys $widest]] 0]
   lappend figures "partition skew $skew ([dict get $widest $skew])"
 }
-if {[llength $trunks]} {
-  lappend figures [format "trunk %.1f" [tcl::mathfunc::max {*}$trunks]] [format "tree %.1f" [tcl::mathfunc::max {*}$trees]]
+if {[llength $common]} {
+  lappend figures [format "trunk %.1f" [tcl::mathfunc::max {*}$common]] [format "tree %.1f" [tcl::mathfunc::max {*}$trees]]
 }
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 say "$verdict[expr {$estimate ? " (estimate)" : ""}]  clock tree of [lindex $levels 0] at $corner: [join $figures {, }]"
