@@ -31,6 +31,9 @@ array set neighbour_range {samples 50 decisions 55 config 0 scan 20}
 if {[info exists case_mode]} {
   array set neighbour_range {samples 0 decisions 0 config 0 scan 0}
 }
+if {[info exists checked_range]} {
+  array set neighbour_range [array get checked_range]
+}
 
 # samples from timing recovery
 set samples [get_ports {sample_data* sample_valid}]

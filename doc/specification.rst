@@ -326,27 +326,29 @@ A neighbour whose port registers are clocked later than the reference by L moves
 
 Inputs have far less room than outputs. Sign-off counts an input's setup from the reference's late arrival against the register's early one, and its hold from the reference's early arrival against the register's late one, so an input pays the clock's early-to-late spread twice: about 66 ps at SS and 37 ps at FF. An output is launched and captured on the same side and pays neither. Delay added at an input pin for hold at FF costs about 2.1 times as much at SS (the kit's ``BUFx2`` is 1.9 times slower, and the derates add 10%). An input with setup slack S at SS and hold slack H at FF can therefore meet no more than (S + 2.1 H) / 3.1 on both sides. The samples' 280 ps leave room for about 45 ps. The configuration inputs' 390 ps leave about 20 ps between the two ends, so the configuration stream cannot be given a useful range under these budgets.
 
-The layout closes each neighbour's ports over a range of its own, with every flow budget widened by that range (samples 50 ps, decisions 55 ps, scan 20 ps, configuration none), and the sample registers are placed in a strip along the west edge by their pins. The router counts an output about 27 ps worse than sign-off, so the decisions' 55 ps in the flow stand for about 80 ps at sign-off. The table gives the least slack of each kind in flat timing, mode func, on the routed layout of run port_range. Shift mode has the same hold slacks and over 4.5 ns of setup.
+The layout closes each neighbour's ports over a range of its own, with every flow budget widened by that range (samples 50 ps, decisions 55 ps, scan 20 ps, configuration none), and the sample registers are placed in a strip along the west edge by their pins. The router counts an output about 27 ps worse than sign-off, so the decisions' 55 ps in the flow stand for about 80 ps at sign-off. Hold repair during layout works on estimated wires, so the routed top is mended once more against the ranges that flat timing checks (samples 43 ps, decisions 80 ps, configuration 2 ps, scan 21 ps, each on both sides). Input paths below 5 ps of setup at those ranges take stronger gates. Hold misses then take delay cells, on the gate input by which the hold path enters where the setup path enters by another, and a buffer of the hold path moves to SLVT where that leaves more room at the slow corner than it costs at the fast one. The table gives the least slack of each kind in flat timing, mode func, with the top laid out again with that change and timed on sign-off's views (record Neighbours' ranges closed on the routed top). Shift mode has the same hold slacks and over 4.5 ns of setup.
 
 ============================ ======== ======== ======== ========
 Port slack (ps)              SS early SS late  FF early FF late
 ============================ ======== ======== ======== ========
-samples (timing recovery)    +82.9    +45.6    +43.1    +202.3
-decisions (FEC)              +94.3    +190.3   +233.1   +94.2
-configuration stream         +22.3    +2.8     +16.3    +79.5
-scan                         +67.3    +21.4    +35.4    +92.7
+samples (timing recovery)    +78.8    +46.1    +44.9    +202.5
+decisions (FEC)              +95.6    +192.7   +239.5   +90.0
+configuration stream         +15.6    +7.9     +3.9     +51.6
+scan                         +65.9    +28.1    +23.9    +70.7
 ============================ ======== ======== ======== ========
 
-Early is the least of input hold and output setup, and late the least of input setup and output hold. Each neighbour meets the least of its two corners on each side:
+Early is the least of input hold and output setup, and late the least of input setup and output hold. Each neighbour's range is the least of its two corners on each side, rounded down to the figure that the check asks for:
 
-================= ============ =========== ==============================================
+================= ============ =========== ================================================================
 Neighbour         Earlier (ps) Later (ps)  Limited by
-================= ============ =========== ==============================================
-timing recovery   43           45          ``sample_data`` input hold at FF, setup at SS
-FEC               80           80          met with 14 ps to spare on either side
-configuration     16           2           ``config_out_ready`` hold at FF, ``config_in_data`` setup at SS
-scan              35           21          ``scan_in`` hold at FF, setup in mode func at SS
-================= ============ =========== ==============================================
+================= ============ =========== ================================================================
+timing recovery   43           43          ``sample_data[317]`` input hold at FF, ``sample_data[9]`` setup at SS
+FEC               80           80          ``decision_data[71]`` output setup at SS, ``decision_data[20]`` hold at FF
+configuration     2            2           ``config_in_data[8]`` input hold at FF, ``config_in_valid`` setup at SS
+scan              21           21          ``scan_in[2]`` input hold at FF, ``scan_in[6]`` setup in mode func at SS
+================= ============ =========== ================================================================
+
+The samples use nearly all of the room that their 280 ps leave, and the configuration stream has only a few picoseconds on either side, as the window above predicts.
 
 ``rst_n`` is asynchronous and has no range.
 

@@ -66,20 +66,23 @@ PNR_GDS_INPUTS_luteq = $(foreach block,$(PNR_PARTITIONS),build/pnr/$(block)/$(bl
 PNR_STAGE_HOOKS_4_1_cts = clock_tree_repair.tcl
 PNR_STAGE_HOOKS_5_2_route = routed_repair.tcl
 
-# the last hold misses of a routed level are mended on the routed database
-# by delay cells at the endpoints, before the final stage, against the
-# functional mode's budgets as sign-off reads them; the flow's budgets widen
-# the sample inputs' minimum by the neighbours' range, which delay cells
-# cannot meet there without missing setup at the slow corner
-# the margin covers the few picoseconds by which sign-off's extraction
-# differs from the flow's
+# The last misses of the routed top are mended on the routed database before
+# the final stage, with the neighbours' clocks at the ranges that flat timing
+# checks: input paths below the setup margin take stronger gates, then hold
+# misses take delay cells. The margins cover the few picoseconds by which
+# sign-off's extraction differs from the flow's. A second pass starts from
+# the first one's routed wires, where the first judged its changes on
+# estimates.
 PNR_ROUTED_ECO = luteq
+PNR_ROUTED_ECO_SDC = constraints/luteq_range.sdc
+pnr_routed_eco_pass = $(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
+  RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(CURDIR)/$(3) ECO_OUTPUT=$(CURDIR)/$(3) \
+  'CORNERS=slow typical fast' ECO_SDC=$(CURDIR)/$(PNR_ROUTED_ECO_SDC) \
+  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_MAX_STAGES=4 ECO_SIZE_INPUTS=1 ECO_CHAIN_SWAPS=1 \
+  'ECO_DELAY_CELLS=BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL'
 define pnr_routed_eco
-	$$(call pnr_make,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl \
-	  RUN_LOG_NAME_STEM=5_4_eco_hold ECO_INPUT=$(CURDIR)/$$@ ECO_OUTPUT=$(CURDIR)/$$@ \
-	  'CORNERS=slow typical fast' ECO_SDC=$(CURDIR)/constraints/$(1)_func.sdc \
-	  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_MAX_STAGES=2 \
-	  'ECO_DELAY_CELLS=BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL'
+	$$(call pnr_routed_eco_pass,$(1),5_4_eco_hold,$$@)
+	$$(call pnr_routed_eco_pass,$(1),5_5_eco_hold,$$@)
 endef
 
 define pnr_stage
@@ -109,7 +112,7 @@ $(call pnr_results,$(1))/4_cts.odb: $(call pnr_results,$(1))/4_1_cts.odb
 	$$(call pnr_make,$(1)) do-4_cts
 
 $(call pnr_results,$(1))/5_route.odb: $(call pnr_results,$(1))/5_3_fillcell.odb \
-    $(if $(filter $(1),$(PNR_ROUTED_ECO)),flow/scripts/eco_hold.tcl)
+    $(if $(filter $(1),$(PNR_ROUTED_ECO)),flow/scripts/eco_hold.tcl $(PNR_ROUTED_ECO_SDC) constraints/$(1)_func.sdc)
 	$$(call pnr_make,$(1)) do-5_route do-5_route.sdc
 $(if $(filter $(1),$(PNR_ROUTED_ECO)),$(call pnr_routed_eco,$(1)))
 
