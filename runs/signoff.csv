@@ -1,19 +1,19 @@
 name,figure,value
 luteq,bench_cycles,7586
 luteq,bench_symbols_per_cycle,40
-luteq,cell_area_um2,2477.52
+luteq,cell_area_um2,2498.28
 luteq,core_area_um2,70614.6
 luteq,die_area_um2,71824
 luteq,excepted_endpoints,44
 luteq,exceptions,7
-luteq,hold_slack_ns,0.00229
+luteq,hold_slack_ns,0.004513
 luteq,max_delays_ns,5.3545
 luteq,period_ns,0.709
-luteq,power_mw,618.709
+luteq,power_mw,618.94
 luteq,setup_slack_ns,0
 luteq,synth_cells,7281
 luteq,timed_endpoints,15942
-luteq,wire_length_um,234613
+luteq,wire_length_um,234778
 luteq_eq_tall,bench_cycles,7586
 luteq_eq_tall,bench_symbols_per_cycle,40
 luteq_eq_tall,cell_area_um2,3506.26
