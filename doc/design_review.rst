@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work began, by work
      - Clock insertion split as 380 ps of trunk and 220 ps of partition tree. A tree for a partition of this size is expected to take about 300 ps in this kit, so the partition share is missed, while the trunk needs only about 200 to 250 ps for its route (estimates).
      - medium
      - Trunk and ring 280 ps, partition tree 320 ps, margin 50 ps.
-     - flat clock insertion and skew from the corner pin (run ``own_checks_flow``, slow corner): trunk 168.9 to 263.9 ps, partition trees 188.2 to 327.7 ps, insertion at most 506.5 ps, skew across the hierarchy 88.2 ps; skew within the equalizers 74.1 and 64.4 ps misses its 60 ps and is listed
+     - flat clock insertion and skew from the corner pin in the own checks of every ``make signoff``. The tree builder delays the pins of partitions with shorter trees to balance them, so the trunk is counted to the longest tree's pin and each other pin is given the difference (Design specification, section Clocking). On the views of run ``make signoff`` at ``2601e33`` at SS: trunk at most 269.5 ps, trees at most 294.1 ps, insertion 563.6 ps, skew across the hierarchy 66.6 ps and within a partition at most 52.5 ps (record Trunk and tree split of the clock)
    * - R14
      - A 20% share for the top on a partition crossing. 142 ps less 21 ps of uncertainty and 32 ps of OCV on the unshared clock paths leaves 9 ps of wire at 80 ps of skew, and a failure at the 120 ps limit.
      - medium
@@ -95,8 +95,8 @@ The plan was reviewed against the requirements before design work began, by work
    * - S2
      - Top port delays without a stated clock reference. The 280, 320 and 390 ps budgets did not say against which clock arrival they count, while the neighbours' clocks can arrive up to 120 ps apart from the lane's port registers.
      - medium
-     - The delays count from the mean clock arrival at the lane's port registers, and the neighbours must clock their registers within plus or minus 80 ps of it (Design specification and Integration notes).
-     - flat check over the neighbours' arrival range (run ``own_checks_flow``): the ports miss setup by 82.3 ps and hold by 53.5 ps at plus or minus 80 ps, listed
+     - The delays count from the mean clock arrival at the lane's port registers, and each neighbour must clock its registers within a range of that arrival derived from its budgets: 43 ps for timing recovery, 80 ps for the FEC, 2 ps for the configuration controller and 21 ps for scan (Design specification, section Timing budgets, and Integration notes). Plus or minus 80 ps for every neighbour was first planned and missed by the inputs, whose budgets leave no room for it.
+     - flat timing at both ends of each neighbour's range, at SS and FF in both modes, in the own checks of every ``make signoff``; the first check at plus or minus 80 ps (run ``own_checks_flow``) missed setup by 82.3 ps and hold by 53.5 ps, and the ranges above pass in run ``make signoff`` at ``2601e33`` (records Neighbours' ranges closed on the routed top, and Sign-off with the neighbours' ranges closed)
    * - S3
      - Reset asserted asynchronously reaches synchronous logic without timing, and the port handshakes depend on it untimed, so part of the lane can enter reset a cycle before the rest while a handshake completes.
      - high
@@ -122,7 +122,7 @@ The plan was reviewed against the requirements before design work began, by work
      - At about 530 ps of insertion a decision register launching from the balanced tree meets a 320 ps output delay only if the delay counts from the mean clock arrival at the lane's port registers, not from the corner pin.
      - none
      - Port delays count from the mean arrival at the port registers, as sign-off counts them, and the integration notes give each neighbour the range of clock arrival that its ports meet.
-     - flat timing at both ends of each neighbour's range, at SS and FF (records Port budgets against sign-off's reference register, and Neighbours' clock range at the lane's ports)
+     - flat timing at both ends of each neighbour's range, at SS and FF in both modes, in the own checks of every ``make signoff``. The routed top's change closes the ranges that the integration notes give (43, 80, 2 and 21 ps), and flat timing passes at them (records Port budgets against sign-off's reference register, Neighbours' clock range at the lane's ports, and Neighbours' ranges closed on the routed top)
    * - F3
      - The die is square, so the tall and wide arms share one width, and one failing outline decided for both. Placed timing "nearly met" had no figure.
      - high

@@ -97,7 +97,7 @@ Order Pins (south to north)       Symbols      Produced by                Route 
 
 The south edge carries ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out`` and both configuration streams. Their order is free and is given by the pin files.
 
-The positions below are those of the routed top of run ``make signoff`` at commit ``044b071`` (record Sign-off at every level), as ``scripts/pin_order.py`` wrote them with its hand-off. Centres are in um from the die's lower left corner, and each row gives the first and last pin of a run of bits in order along the edge.
+The positions below are those of the routed top of run ``make signoff`` at commit ``2601e33`` (record Sign-off with the neighbours' ranges closed), the same as at ``044b071``, as ``scripts/pin_order.py`` wrote them with its hand-off. Centres are in um from the die's lower left corner, and each row gives the first and last pin of a run of bits in order along the edge.
 
 ===== ==================== ========== ===== ================== ==================
 Edge  Pins                 Bits       Layer First pin (um)     Last pin (um)
@@ -222,7 +222,7 @@ Update bound
 
 The specification bounds the time from an update leaving its equalizer to its write into the master bank at 7 cycles (Interface and behaviour, section Update partition). The latency bench monitors the EQ update ports, the arbiters' requests and grants and each bank's write pins, matches every accepted update with its write and checks the written entry against a model of the bank. It fails on a latency over 7 cycles and on any (EQ, bank) pair without a written update. ``make latency`` runs it on the RTL, and ``make latency-netlist`` on the routed netlists of all four levels (``results/asap7/LEVEL/base/6_final.v`` under ``LATENCY_LAYOUTS``) with the kit's cell models and the register file models of the netlist simulations. On the netlists the grants are read from the arbiters' decision registers, one cycle after the decision. Its traffic (``LATENCY_TRAFFIC=pairs``) is the light frames on two background codes, 84 frames that reach all 64 pairs.
 
-On the routed netlists of the four levels from run ``make signoff`` at commit ``044b071`` (the top's with its hold change), every pair has a worst latency of 5 cycles against the bound of 7 (``make latency-netlist``, 84 frames, 293 updates written and matched):
+On the routed netlists of the four levels of commit ``2601e33`` (the top's with its routed change, the same files as in run ``make signoff`` at that commit), every pair has a worst latency of 5 cycles against the bound of 7 (``make latency-netlist``, 84 frames, 293 updates written and matched):
 
 === == == == == == == == == == == === === === === === ===
 EQ  b0 b1 b2 b3 b4 b5 b6 b7 b8 b9 b10 b11 b12 b13 b14 b15
@@ -240,7 +240,7 @@ Farthest bank
 
 ``make bank-paths`` times each quadrant's update path to its farthest master bank flat, with the extracted parasitics of every level at SS and FF in mode ``func``. The farthest bank is the one whose centre is farthest (Manhattan distance) from the mean of the EQ's update output pins, both taken from the layouts. The path is followed through its register stages (U1 input register, U2 decision, bank pins), and the worst path of any stage is reported. The top-level wire is the routed length of the top's nets on that path, and the crossing wire that of the worst path of the first stage, from the EQ to UPD's input registers.
 
-The figures are from the sign-off runs ``build/signoff/LEVEL`` of run ``make signoff`` at commit ``044b071`` (``make bank-paths`` in its own checks):
+The figures are from the sign-off runs ``build/signoff/LEVEL`` of run ``make signoff`` at commit ``2601e33`` (``make bank-paths`` in its own checks), the same as at ``044b071``:
 
 ======== ============== ======== ======== ======= ======== ======= ====================================================== ======== =============
 Quadrant Farthest bank  Distance Setup SS Hold SS Setup FF Hold FF Worst setup path at SS                                 Top wire Crossing wire

@@ -288,7 +288,7 @@ Clocking
 
 The partition share of 320 ps is set above what a tree of this size is expected to take in this kit (about 300 ps, estimate), and the trunk's 280 ps covers the 420 um route with repeaters.
 
-The trunk's share counts to the pin of the partition whose tree is longest. The tree builder balances every sink against that tree, so the pins of partitions with shorter trees arrive later by the difference between the trees. That balance delay belongs to neither share, because it only brings a shorter tree's sinks to the same insertion. Each partition pin is therefore judged against 280 ps plus its balance, the longest tree less its own, and the insertion behind every pin stays within 280 + 320 ps. The own clock check reads the trunk as the pin's arrival less that balance. On the views of run ``make signoff`` at ``044b071`` at SS the wide arms' trees are the longest:
+The trunk's share counts to the pin of the partition whose tree is longest. The tree builder balances every sink against that tree, so the pins of partitions with shorter trees arrive later by the difference between the trees. That balance delay belongs to neither share, because it only brings a shorter tree's sinks to the same insertion. Each partition pin is therefore judged against 280 ps plus its balance, the longest tree less its own, and the insertion behind every pin stays within 280 + 320 ps. The own clock check reads the trunk as the pin's arrival less that balance. On the views of run ``make signoff`` at ``2601e33`` at SS, the same as at ``044b071``, the wide arms' trees are the longest:
 
 ========= ======== ======== ======== ========
 Instance  Pin (ps) Tree     Balance  Trunk
@@ -326,7 +326,7 @@ A neighbour whose port registers are clocked later than the reference by L moves
 
 Inputs have far less room than outputs. Sign-off counts an input's setup from the reference's late arrival against the register's early one, and its hold from the reference's early arrival against the register's late one, so an input pays the clock's early-to-late spread twice: about 66 ps at SS and 37 ps at FF. An output is launched and captured on the same side and pays neither. Delay added at an input pin for hold at FF costs about 2.1 times as much at SS (the kit's ``BUFx2`` is 1.9 times slower, and the derates add 10%). An input with setup slack S at SS and hold slack H at FF can therefore meet no more than (S + 2.1 H) / 3.1 on both sides. The samples' 280 ps leave room for about 45 ps. The configuration inputs' 390 ps leave about 20 ps between the two ends, so the configuration stream cannot be given a useful range under these budgets.
 
-The layout closes each neighbour's ports over a range of its own, with every flow budget widened by that range (samples 50 ps, decisions 55 ps, scan 20 ps, configuration none), and the sample registers are placed in a strip along the west edge by their pins. The router counts an output about 27 ps worse than sign-off, so the decisions' 55 ps in the flow stand for about 80 ps at sign-off. Hold repair during layout works on estimated wires, so the routed top is mended once more against the ranges that flat timing checks (samples 43 ps, decisions 80 ps, configuration 2 ps, scan 21 ps, each on both sides). Input paths below 5 ps of setup at those ranges take stronger gates. Hold misses then take delay cells, on the gate input by which the hold path enters where the setup path enters by another, and a buffer of the hold path moves to SLVT where that leaves more room at the slow corner than it costs at the fast one. The table gives the least slack of each kind in flat timing, mode func, with the top laid out again with that change and timed on sign-off's views (record Neighbours' ranges closed on the routed top). Shift mode has the same hold slacks and over 4.5 ns of setup.
+The layout closes each neighbour's ports over a range of its own, with every flow budget widened by that range (samples 50 ps, decisions 55 ps, scan 20 ps, configuration none), and the sample registers are placed in a strip along the west edge by their pins. The router counts an output about 27 ps worse than sign-off, so the decisions' 55 ps in the flow stand for about 80 ps at sign-off. Hold repair during layout works on estimated wires, so the routed top is mended once more against the ranges that flat timing checks (samples 43 ps, decisions 80 ps, configuration 2 ps, scan 21 ps, each on both sides). Input paths below 5 ps of setup at those ranges take stronger gates. Hold misses then take delay cells, on the gate input by which the hold path enters where the setup path enters by another, and a buffer of the hold path moves to SLVT where that leaves more room at the slow corner than it costs at the fast one. The table gives the least slack of each kind in flat timing, mode func, on the views of run ``make signoff`` at ``2601e33`` (record Sign-off with the neighbours' ranges closed). Shift mode has the same hold slacks and over 4.5 ns of setup.
 
 ============================ ======== ======== ======== ========
 Port slack (ps)              SS early SS late  FF early FF late

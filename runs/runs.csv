@@ -100,3 +100,8 @@ signoff_every_level,luteq_eq_wide,signoff,9.7,0,9.1,0,0,3536,"make signoff at 04
 signoff_every_level,luteq_eq_tall,signoff,12.9,0,8.2,0,0,3506,"make signoff at 044b071, whole sign-off with --record; SIGNOFF PASS; drop 0.315%; 2126 hold buffers (make hold-buffers)"
 signoff_every_level,luteq_upd,signoff,4.9,0,8.9,0,0,5102,"make signoff at 044b071, whole sign-off with --record; SIGNOFF PASS; drop 0.301%; 2357 hold buffers (make hold-buffers)"
 signoff_every_level,luteq,signoff,0.0,0,2.3,0,0,2478,"make signoff at 044b071, whole sign-off with --record; SIGNOFF PASS; drop 2.102%; goals and levels pass; 4444 hold buffers (make hold-buffers)"
+neighbour_ranges_routed,luteq,5_route,0.0,0,4.5,0,0,2498,"top laid out with the routed change against the neighbours' ranges (two passes, 70 delay cells, 354 gates sized); sign-off slack alone; flat timing passes at samples 43, decisions 80, configuration 2, scan 21 ps"
+signoff_ranges_closed,luteq_eq_wide,signoff,9.7,0,9.1,0,0,3536,"make signoff at 2601e33, whole sign-off with --record; SIGNOFF PASS; drop 0.179%; 2104 hold buffers (make hold-buffers)"
+signoff_ranges_closed,luteq_eq_tall,signoff,12.9,0,8.2,0,0,3506,"make signoff at 2601e33, whole sign-off with --record; SIGNOFF PASS; drop 0.315%; 2126 hold buffers (make hold-buffers)"
+signoff_ranges_closed,luteq_upd,signoff,4.9,0,8.9,0,0,5102,"make signoff at 2601e33, whole sign-off with --record; SIGNOFF PASS; drop 0.301%; 2357 hold buffers (make hold-buffers)"
+signoff_ranges_closed,luteq,signoff,0.0,0,4.5,0,0,2498,"make signoff at 2601e33, whole sign-off with --record; SIGNOFF PASS; drop 2.102%; goals and levels pass; 4444 hold buffers from repair and 70 delay cells of the routed change (make hold-buffers); all eight own checks pass"
