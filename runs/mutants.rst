@@ -112,7 +112,7 @@ Mutant 100 moves the sweep's writes from cycles 0 to 63 into cycles 64 to 127, s
 
 Mutant 105 reads bank 2's file in every cycle, where the RTL reads it only for an operation, so again the boxes' pins differ. The job ran out of its 1200 s budget with every file modelled, and after 1715 s with bank 2's file modelled and the others compared at their pins it ended undecided, as for mutant 100. An earlier run of 900 s from power-up, without the reset, ended undecided too. For the second run, ``tests/mutants/bank2_memory_model.patch`` was applied to both copies, so that bank 2's ``luteq_sram_64x64`` instantiates the register file's model under another name. Both mutants stay open. By reading the RTL, the core is held in reset through the whole sweep and both versions of mutant 100 write zero words, since the load stage is set and the stages are zero in reset, so the banks agree from cycle 128. For mutant 105, every use of bank 2's read data after a cycle with no operation is masked: the entry reaches the register bus only with ``entry_access``, the refresh only with ``entry_refresh``, the bank only with ``modify_write`` or the sweep, and the forwarding paths only with ``last_write`` or ``modify_write``. Neither argument was proved.
 
-Mutants 100 and 105 were run again through ``tools/mutants.mk`` at its default budget of 3600 s with two threads each (``make -f Makefile -f tools/mutants.mk mutant-proof-sweep_compare_inverted mutant-proof-bank2_read_enable MUTANT_THREADS=2``), with every register file read as its model. Both netlists passed against their mutated references (87 and 97 s). Against the original RTL, mutant 100 ran out of its wall budget at 3600 s, and mutant 105 ended undecided at 2907 s with 24,960 registers left without a partner. The checker then offered a weaker claim under which it might hold, in which the prover chooses the power-up of the registers that no reset sets. That would say nothing about the register files' contents, so it was not used. The same jobs were run by hand with a claim in which such registers power up alike in both designs, as two simulations from one start would: mutant 105 ended undecided at 2703 s and mutant 100 at its 3600 s budget. Both mutants stay open. The verdict lines are in ``tools/logs/mutant_proofs.log``.
+Mutants 100 and 105 were run again through ``tools/mutants.mk`` at its default budget of 3600 s with two threads each (``make -f Makefile -f tools/mutants.mk mutant-proof-sweep_compare_inverted mutant-proof-bank2_read_enable MUTANT_THREADS=2``), with every register file read as its model. Both netlists passed against their mutated references (87 and 97 s). Against the original RTL, mutant 100 ran out of its wall budget at 3600 s, and mutant 105 ended undecided at 2907 s with 24,960 registers left without a partner. The checker then offered a weaker claim under which it might hold, in which the prover chooses the power-up of the registers that no reset sets. That would say nothing about the register files' contents, so it was not used. The same jobs were run by hand with a claim in which such registers power up alike in both designs, as two simulations from one start would: mutant 105 ended undecided at 2703 s and mutant 100 at its 3600 s budget. A last pair of jobs asked only one way, that every power-up of the mutated netlist acts as one of the original RTL, which would also rule out any test that tells them apart: mutant 105 ended undecided at 2852 s and mutant 100 at 3600 s. Both mutants stay open. The verdict lines are in ``tools/logs/mutant_proofs.log``.
 
 Not checked
 ~~~~~~~~~~~
