@@ -31,17 +31,23 @@ step() {
 levels="luteq_eq_wide luteq_eq_tall luteq_upd luteq"
 partitions="luteq_eq_wide luteq_eq_tall luteq_upd"
 
-# sources
-step file_lists make check-files
-step model_tests make model-test
-step update_latency make latency
-step port_benches make ports
+# checks of the sources, which need neither synthesis nor layout, run beside both on one core
+sources() {
+  step file_lists make check-files
+  step model_tests make model-test
+  step update_latency make latency
+  step port_benches make ports
+}
+sources > "$log_dir/sources.out" 2>&1 &
+sources_pid=$!
 
 # synthesis of every level, side by side
+synthesis_pids=()
 for level in $levels; do
   step "synthesis_$level" make "synth-$level" &
+  synthesis_pids+=($!)
 done
-wait
+wait "${synthesis_pids[@]}"
 
 # testbench and mutants of every level side by side, while the layouts run
 function_checks() {
@@ -58,9 +64,12 @@ layout() {
   local cores=$2
   step "placement_$level" make "place-$level" PNR_CORES=$cores
   step "floorplan_$level" make "check-floorplan-$level"
-  step "early_$level" bash -c "signoff run signoff/$level.toml --early build/pnr/$level/3_place.def --out $log_dir/early-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'"
+  # the early sign-off reads the placed database, which routing leaves as it is, so it runs beside routing
+  step "early_$level" bash -c "signoff run signoff/$level.toml --early build/pnr/$level/3_place.def -j 1 --out $log_dir/early-$level | tail -n 40 | tee /dev/stderr | tail -n 1 | grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)'" &
+  local early_pid=$!
   step "routing_$level" make "final-$level" PNR_CORES=$cores
   step "gates_$level" make "gates-$level" GATES_DIR=$log_dir/gates
+  wait "$early_pid"
 }
 
 # equivalence of each level's netlist and routed netlist with its RTL
@@ -70,22 +79,30 @@ equivalence() {
   step "equivalence_final_$level" make "equiv-final-$level" THREADS=2
 }
 
+# A bare wait would also wait for the functional checks, which run beside the layouts in the same
+# shell, and so hold the top's layout back until they end: each wait names its own jobs.
 layouts() {
+  local pids=()
   for level in $partitions; do
     layout "$level" 4 &
+    pids+=($!)
   done
-  wait
+  wait "${pids[@]}"
+  pids=()
   for level in $partitions; do
     equivalence "$level" &
+    pids+=($!)
   done
   layout luteq 8
   equivalence luteq
-  wait
+  wait "${pids[@]}"
 }
 
 function_checks > "$log_dir/function.out" 2>&1 &
+function_pid=$!
 layouts
-wait
+wait "$function_pid" "$sources_pid"
+cat "$log_dir/sources.out"
 cat "$log_dir/function.out"
 
 # figures the routing gates read
