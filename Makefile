@@ -7,6 +7,7 @@ include tools/tools.mk
 -include tests/netsim.mk
 -include tests/ports/ports.mk
 -include tools/mutants.mk
+-include tests/formal/formal.mk
 -include scripts/checks.mk
 
 SHELL := /bin/bash

@@ -44,16 +44,16 @@ The whole sign-off runs of run ``grid_reinforced`` left nine survivors over the 
      - cycle 440 (partition cycle 244): pattern 007 holds mean 3f0000 hits 0000 after the sweep
    * - ``luteq_upd`` 100
      - sweep write with ``cycle < 64`` inverted (``luteq_upd_sweep.sv`` line 29)
-     - open, the proof is undecided
-     - undecided (exit 2) after 1771 s
+     - proved to act as the original at the level's ports from one power-up, by a bank slice and two lemmas (section Proofs on a bank slice); the equivalence checker's jobs stay undecided
+     - slice proof PASS (393 s), readers and stages lemmas PASS
    * - ``luteq_upd`` 102
      - ``request_valid`` without its reset (``luteq_upd_registers.sv`` line 75)
      - caught at the partition's ports by ``upd_ports_tb +test=sweep_request``
      - cycle 153 (partition cycle 148): 1 responses to requests made in the sweep
    * - ``luteq_upd`` 105
      - bank 2's read enable with ``take_update | take_refresh`` stuck at 1 (``luteq_upd_crossbar.sv`` line 31)
-     - open, the proof is undecided
-     - undecided (exit 2) after 1200 s with every register file modelled, and after 1715 s with bank 2's alone
+     - proved to act as the original at the level's ports from one power-up, by a bank slice and a lemma (section Proofs on a bank slice); the equivalence checker's jobs stay undecided
+     - slice proof PASS (650 s), readers lemma PASS
    * - ``luteq_eq_wide`` 108, ``luteq_eq_tall`` 108
      - slice 0's stage enable with ``~reset_n`` stuck at 0 (``luteq_eq_advance.sv`` line 21)
      - caught at the partition's ports by ``eq_ports_tb +test=boundary_reset``, in both draws
@@ -114,6 +114,25 @@ Mutant 105 reads bank 2's file in every cycle, where the RTL reads it only for a
 
 Mutants 100 and 105 were run again through ``tools/mutants.mk`` at its default budget of 3600 s with two threads each (``make -f Makefile -f tools/mutants.mk mutant-proof-sweep_compare_inverted mutant-proof-bank2_read_enable MUTANT_THREADS=2``), with every register file read as its model. Both netlists passed against their mutated references (87 and 97 s). Against the original RTL, mutant 100 ran out of its wall budget at 3600 s, and mutant 105 ended undecided at 2907 s with 24,960 registers left without a partner. The checker then offered a weaker claim under which it might hold, in which the prover chooses the power-up of the registers that no reset sets. That would say nothing about the register files' contents, so it was not used. The same jobs were run by hand with a claim in which such registers power up alike in both designs, as two simulations from one start would: mutant 105 ended undecided at 2703 s and mutant 100 at its 3600 s budget. A last pair of jobs asked only one way, that every power-up of the mutated netlist acts as one of the original RTL, which would also rule out any test that tells them apart: mutant 105 ended undecided at 2852 s and mutant 100 at 3600 s. Both mutants stay open. The verdict lines are in ``tools/logs/mutant_proofs.log``.
 
+Proofs on a bank slice
+~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence checker was seen to fail at mutants 100 and 105 in every form tried above, so the open formal tools stand in for that step: SymbiYosys 0.68 with Yosys 0.69 (``read_slang``) and Yices 2.7.0, through ``make formal-proofs`` (``tests/formal/formal.mk``). A first miter of the whole level (not kept), both copies of ``luteq_upd`` with every register paired, was too large for them: its base case and induction had not ended after ten minutes, and the property-directed engine timed out output by output. The proof is therefore split along the level's own wiring into a bank slice and two small lemmas, each proved by k-induction with depth 2 in one job.
+
+What is claimed. From any power-up that the two designs share (every register and every register-file word alike in both), with ``rst_n`` low in the first two cycles and every input free after that, later resets included, the mutated ``luteq_upd`` gives the same value as the original at every port in every cycle. The register files are read as their models (``rtl/sram/fakeregfile_64x64.sv``), the proof is two-valued, and the refresh ports' clock-gated registers are not in the slice (they take equal inputs in both designs, see below). Power-ups that differ between the two designs are not covered; that is the stronger claim of the checker's reset mode, which stays undecided.
+
+The slice. ``tests/formal/luteq_upd_slice.sv`` holds what one bank of ``luteq_upd`` is made of, wired as ``rtl/luteq_upd.sv`` wires it (the crossbar's and the bank's connections differ from the level's only by the bank index): the registered reset, the memory sweep, the bank's crossbar and the bank with its register file. Every other signal that the slice takes from the level (the arbiter's grant, the input words and errors, the refresh and access words, the step and the stages) is a free input. ``tests/formal/upd_slice_miter.sv`` puts the slice of the original RTL beside the same slice of the mutated copy, whose modules ``formal.mk`` renames to ``mutant_*`` (for mutant 105 the mutated crossbar instance gets ``MUTANT(1)``, as bank 2 has it). It asserts, in every cycle: the core reset, the entry's operation (``entry_refresh``, ``entry_access``) and its address are equal in both, and its mean and hits are equal in every cycle in which the entry goes to the register bus or the refresh sequencer. The induction's invariant is asserted beside the claim: every register and register-file word equal in both, except the read data (equal while its operation is in flight), the base (equal in the write stage of an operation that selects it) and the last entry (equal after a write); the write stage at its reset values through the sweep; forwarding from the last entry only after a write. For mutant 100 the words differ during the sweep, and the invariant says instead that each word is zero from the cycle after its write (cycle a in the original, cycle 64 + a in the mutant) and that both hold the same words once the sweep has ended. That rests on the stages being zero in each cycle after one in which the core was held in reset, which the slice takes as an assumption (``STAGE_RULE``) and the stage lemma proves of the register bus.
+
+The lemmas. ``tests/formal/upd_consumers_miter.sv`` runs two copies of the register bus (``luteq_upd_registers``) and the refresh sequencer (``luteq_upd_refresh``) on the same inputs, except that each bank's mean and hits may differ between the copies in every cycle in which that bank's entry goes neither to the register bus nor to the refresh sequencer, and asserts that every output and register is equal. ``tests/formal/upd_stages.sv`` asserts that the register bus's mean and hit stages are zero in each cycle after one in which its reset was low, for any inputs and any power-up.
+
+Joining them. In ``rtl/luteq_upd.sv`` a bank's mean and hits are read only by ``u_registers`` (``entry_mean``, ``entry_hits``) and ``u_refresh`` (``entry_level``, bits 23:14 of the mean); the slices' other outputs go to the same modules, the arbiters and the refresh ports; the crossbar and bank modules take no parameter from the bank index, so one slice proof serves each bank; and the stages that every bank reads come from ``u_registers``, whose reset is the core reset. Mutant 105 changes only bank 2's crossbar, and mutant 100 only the sweep, of which each slice holds a copy driven by the same ``rst_n``. Cycle by cycle, then: if every register outside the slices is equal in both designs, every slice's inputs are equal, so by the slice proof its core reset, operation and address are equal and its mean and hits are equal wherever a reader takes them; by the readers' lemma the register bus and the refresh sequencer then reach equal registers and give equal outputs, and the arbiters, input registers and refresh ports, which read only equal signals, stay equal too. Every port of the level is driven by one of these. This joining is an argument from the RTL's wiring, written here and not checked by a tool.
+
+Runs (``make -j 3 formal-proofs`` on this machine, three jobs side by side, at the commit that adds ``tests/formal/``): the slice of mutant 105 (``bank2_read_enable``, register file as an SMT array) PASS in 650 s, the slice of mutant 100 (``sweep_compare_inverted``, register file as flip-flops, with ``STAGE_RULE``) PASS in 393 s, the readers' lemma PASS in 141 s and the stage lemma PASS in 1 s, each a "successful proof by k-induction". The verdict lines are in ``runs/formal_proofs.log``. An earlier form of the slice miter with one more assertion (the core held in reset in the cycle before each sweep cycle) passed mutant 105 in 449 s but had not closed mutant 100 after 25 minutes, while the form without it closed in 400 s; that assertion follows within the induction's two steps and was taken out.
+
+Each job was seen to fail on a bad input (``make formal-fails``): the slice of mutant 23 (bank 7's ``modify_select_last`` without its reset, which the partition bench catches) ends FAIL with a trace at step 1, where the mutant's ``modify_select_last`` is 1 and the original's 0; the readers' lemma with the refresh sequencer's condition dropped (``READERS=1``) ends FAIL at step 1; the stage lemma asked in the reset cycle itself (``SAME_CYCLE=1``) ends FAIL at step 0; and the slice of mutant 100 with its words claimed equal through the sweep (``SWEEP_LATE=0``) ends FAIL at step 1, where the original has written a word that the mutant has not. A job passes only on SymbiYosys's ``DONE (PASS`` line; an induction that does not close ends UNKNOWN and fails the target.
+
+Sign-off's mutant check runs the lane bench alone, so its next draw will list mutants 100 and 105 as survivors again. Neither ``formal.mk`` nor ``tools/mutants.mk`` runs in continuous integration.
+
 Not checked
 ~~~~~~~~~~~
 
@@ -121,5 +140,6 @@ Not checked
 - The benches' checks of their own stimulus (200 frames compared in each draw, at least 200 frames whose neighbour decisions change, six requests in the sweep, partition cycle 0 after the short reset) were not seen to fail.
 - The partition benches ran in the four-state simulator for the table above. Both also pass every run in Verilator on the unmutated RTL, where no mutant was run.
 - The mutants were applied by hand as the sign-off check describes them, with a parameter that selects the one instance where the check mutates a single bank or slice. The sign-off check's own mutated netlist was not used.
+- Mutants 100 and 105 are proved only from one power-up shared by both designs, on the register files' models, in two values, and the step that joins the slice proofs into the level is argued from the RTL, not checked by a tool (section Proofs on a bank slice).
 - The first jobs of mutants 100 and 105 ran by hand, with the steps and settings of ``tools/mutants.mk`` but budgets of 900 to 1800 s and one or two threads, before that include was written, and their synthesis read no timing constraints. The later runs through the include read them. No budget beyond 3600 s and no more than two threads a job were tried.
 - Neither ``tests/ports/ports.mk`` nor ``tools/mutants.mk`` is included by the top ``Makefile``, so both are run with ``make -f``, and continuous integration runs neither.
