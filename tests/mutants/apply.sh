@@ -10,7 +10,9 @@ fi
 patch_file=tests/mutants/$1.patch
 destination=$2
 [ -f "$patch_file" ] || { echo "no mutation $1" >&2; exit 2; }
+# the build folder, a folder of the checkout or a link out of it, takes copies; the sources do not
 case "$(realpath -m "$destination")" in
+  "$(realpath -m build)"/*) ;;
   "$(realpath .)"|"$(realpath .)"/*) echo "the copy must lie outside the sources" >&2; exit 2;;
 esac
 
