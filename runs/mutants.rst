@@ -142,4 +142,4 @@ Not checked
 - The mutants were applied by hand as the sign-off check describes them, with a parameter that selects the one instance where the check mutates a single bank or slice. The sign-off check's own mutated netlist was not used.
 - Mutants 100 and 105 are proved only from one power-up shared by both designs, on the register files' models, in two values, and the step that joins the slice proofs into the level is argued from the RTL, not checked by a tool (section Proofs on a bank slice).
 - The first jobs of mutants 100 and 105 ran by hand, with the steps and settings of ``tools/mutants.mk`` but budgets of 900 to 1800 s and one or two threads, before that include was written, and their synthesis read no timing constraints. The later runs through the include read them. No budget beyond 3600 s and no more than two threads a job were tried.
-- Neither ``tests/ports/ports.mk`` nor ``tools/mutants.mk`` is included by the top ``Makefile``, so both are run with ``make -f``, and continuous integration runs neither.
+- The top ``Makefile`` includes ``tests/ports/ports.mk``, ``tools/mutants.mk`` and ``tests/formal/formal.mk`` (since ``c370fd0`` for the first two). Continuous integration runs the port benches, and neither the mutants' equivalence jobs nor the formal proofs.
