@@ -127,7 +127,7 @@ The lemmas. ``tests/formal/upd_consumers_miter.sv`` runs two copies of the regis
 
 Joining them. In ``rtl/luteq_upd.sv`` a bank's mean and hits are read only by ``u_registers`` (``entry_mean``, ``entry_hits``) and ``u_refresh`` (``entry_level``, bits 23:14 of the mean); the slices' other outputs go to the same modules, the arbiters and the refresh ports; the crossbar and bank modules take no parameter from the bank index, so one slice proof serves each bank; and the stages that every bank reads come from ``u_registers``, whose reset is the core reset. Mutant 105 changes only bank 2's crossbar, and mutant 100 only the sweep, of which each slice holds a copy driven by the same ``rst_n``. Cycle by cycle, then: if every register outside the slices is equal in both designs, every slice's inputs are equal, so by the slice proof its core reset, operation and address are equal and its mean and hits are equal wherever a reader takes them; by the readers' lemma the register bus and the refresh sequencer then reach equal registers and give equal outputs, and the arbiters, input registers and refresh ports, which read only equal signals, stay equal too. Every port of the level is driven by one of these. This joining is an argument from the RTL's wiring, written here and not checked by a tool.
 
-Runs (``make -j 3 formal-proofs`` on this machine, three jobs side by side, at the commit that adds ``tests/formal/``): the slice of mutant 105 (``bank2_read_enable``, register file as an SMT array) PASS in 650 s, the slice of mutant 100 (``sweep_compare_inverted``, register file as flip-flops, with ``STAGE_RULE``) PASS in 393 s, the readers' lemma PASS in 141 s and the stage lemma PASS in 1 s, each a "successful proof by k-induction". The verdict lines are in ``runs/formal_proofs.log``. An earlier form of the slice miter with one more assertion (the core held in reset in the cycle before each sweep cycle) passed mutant 105 in 449 s but had not closed mutant 100 after 25 minutes, while the form without it closed in 400 s; that assertion follows within the induction's two steps and was taken out.
+Runs (``make -j 3 formal-proofs`` on this machine, three jobs side by side, at the commit that adds ``tests/formal/``): the slice of mutant 105 (``bank2_read_enable``, register file as an SMT array) PASS in 650 s, the slice of mutant 100 (``sweep_compare_inverted``, register file as flip-flops, with ``STAGE_RULE``) PASS in 393 s, the readers' lemma PASS in 141 s and the stage lemma PASS in 1 s, each a "successful proof by k-induction". The verdict lines are in ``runs/formal_proofs.log``. The same targets in a clean clone of ``07d3cc2``, whose build folder is a folder of the checkout (the mutation script had refused it there until that commit), gave the same seven verdicts: the slices in 675 s (mutant 105) and 393 s (mutant 100), the readers' lemma in 72 s, and the four jobs that must fail failed. An earlier form of the slice miter with one more assertion (the core held in reset in the cycle before each sweep cycle) passed mutant 105 in 449 s but had not closed mutant 100 after 25 minutes, while the form without it closed in 400 s; that assertion follows within the induction's two steps and was taken out.
 
 Each job was seen to fail on a bad input (``make formal-fails``): the slice of mutant 23 (bank 7's ``modify_select_last`` without its reset, which the partition bench catches) ends FAIL with a trace at step 1, where the mutant's ``modify_select_last`` is 1 and the original's 0; the readers' lemma with the refresh sequencer's condition dropped (``READERS=1``) ends FAIL at step 1; the stage lemma asked in the reset cycle itself (``SAME_CYCLE=1``) ends FAIL at step 0; and the slice of mutant 100 with its words claimed equal through the sweep (``SWEEP_LATE=0``) ends FAIL at step 1, where the original has written a word that the mutant has not. A job passes only on SymbiYosys's ``DONE (PASS`` line; an induction that does not close ends UNKNOWN and fails the target.
 
