@@ -131,6 +131,8 @@ Runs (``make -j 3 formal-proofs`` on this machine, three jobs side by side, at t
 
 Each job was seen to fail on a bad input (``make formal-fails``): the slice of mutant 23 (bank 7's ``modify_select_last`` without its reset, which the partition bench catches) ends FAIL with a trace at step 1, where the mutant's ``modify_select_last`` is 1 and the original's 0; the readers' lemma with the refresh sequencer's condition dropped (``READERS=1``) ends FAIL at step 1; the stage lemma asked in the reset cycle itself (``SAME_CYCLE=1``) ends FAIL at step 0; and the slice of mutant 100 with its words claimed equal through the sweep (``SWEEP_LATE=0``) ends FAIL at step 1, where the original has written a word that the mutant has not. A job passes only on SymbiYosys's ``DONE (PASS`` line; an induction that does not close ends UNKNOWN and fails the target.
 
+The equivalence checker was also given the slice claim, as a plain equivalence of ``tests/formal/luteq_upd_slice_masked.sv``, which shows the mean and hits only where a reader takes them, and, for mutant 100, of ``luteq_upd_slice_staged``, which also zeroes the stages after a cycle of core reset (``make mutant-slice-proofs MUTANT_THREADS=4``, ``tools/mutants.mk``, register file read as its model, 3600 s budget). Each mutated slice's netlist passed against its own reference (2 to 4 s). Against the original slice both jobs ended undecided, mutant 105 at 3014 s and mutant 100 at 2960 s, with no relation found between the registers. A first form of mutant 100's job without the stage rule ended not equivalent in 44 s, with the difference at ``entry_hits[0]``: with free stages the two sweeps write different words, which is why the slice proof takes the stage rule and the stage lemma. The verdict lines are in ``tools/logs/mutant_proofs.log``.
+
 Sign-off's mutant check runs the lane bench alone, so its next draw will list mutants 100 and 105 as survivors again. Neither ``formal.mk`` nor ``tools/mutants.mk`` runs in continuous integration.
 
 Not checked
