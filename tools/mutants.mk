@@ -71,3 +71,49 @@ $(addprefix mutant-proof-,$(MUTANT_PROOFS) request_valid_reset): mutant-proof-%:
 	$(call mutant_proof,$*)
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+# The same two mutants on one bank slice of luteq_upd (tests/formal/luteq_upd_slice.sv), whose mean and
+# hits are shown only where a reader takes them (luteq_upd_slice_masked.sv), so that the slice's claim
+# is a plain equivalence; for the sweep mutant its stages are zero after a cycle of core reset
+# (luteq_upd_slice_staged). tests/formal/formal.mk proves that claim with the open formal tools.
+.PHONY: mutant-slice-proofs
+MUTANT_SLICES := bank2_read_enable sweep_compare_inverted
+mutant_slice_instance_bank2_read_enable := luteq_upd_crossbar
+mutant_slice_top_bank2_read_enable := luteq_upd_slice_masked
+mutant_slice_top_sweep_compare_inverted := luteq_upd_slice_staged
+MUTANT_SLICE_SOURCES := rtl/luteq_pkg.sv rtl/luteq_sram_64x64.sv rtl/luteq_upd_accumulate.sv \
+  rtl/luteq_upd_bank.sv rtl/luteq_upd_crossbar.sv rtl/luteq_upd_sweep.sv tests/formal/luteq_upd_slice.sv \
+  tests/formal/luteq_upd_slice_masked.sv rtl/sram/fakeregfile_64x64.sv
+
+# $(1) mutation
+define mutant_slice_proof
+	tests/mutants/apply.sh $(1) $(MUTANT_BUILD)/slice_$(1)/copy
+	mkdir -p $(MUTANT_BUILD)/slice_$(1)/copy/tests/formal
+	cp tests/formal/luteq_upd_slice.sv tests/formal/luteq_upd_slice_masked.sv tests/formal/luteq_upd_slice.sdc \
+	  $(MUTANT_BUILD)/slice_$(1)/copy/tests/formal/
+	$(if $(mutant_slice_instance_$(1)),sed -i 's/^  $(mutant_slice_instance_$(1)) u_/  $(mutant_slice_instance_$(1)) #(.MUTANT(1)) u_/' \
+	  $(MUTANT_BUILD)/slice_$(1)/copy/tests/formal/luteq_upd_slice.sv && \
+	  grep -q 'MUTANT(1)' $(MUTANT_BUILD)/slice_$(1)/copy/tests/formal/luteq_upd_slice.sv)
+	rm -rf $(MUTANT_BUILD)/slice_$(1)/synth $(MUTANT_BUILD)/slice_$(1)/ref
+	mkdir -p $(MUTANT_BUILD)/slice_$(1)/synth $(MUTANT_BUILD)/slice_$(1)/ref
+	cd $(MUTANT_BUILD)/slice_$(1)/copy && \
+	SYNTH_TOP='$(mutant_slice_top_$(1))' SYNTH_SOURCES='$(MUTANT_SLICE_SOURCES)' SYNTH_BLACKBOXES='' \
+	SYNTH_SDC='tests/formal/luteq_upd_slice.sdc' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
+	SYNTH_OUT='$(CURDIR)/$(MUTANT_BUILD)/slice_$(1)/synth' SYNTH_THREADS='$(MUTANT_THREADS)' \
+	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_LEF='$(LEF_FILES)' \
+	SYNTH_DONT_USE='$(DONT_USE_CELLS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' SYNTH_LEAK_PRICE='$(SYNTH_LEAK_PRICE)' \
+	SYNTH_DERATE='$(SYNTH_DERATE)' $(SYNTH) $(CURDIR)/tools/synth.tcl > ../synth/synth.log 2>&1
+	$(SYNTH) ref --top $(mutant_slice_top_$(1)) $(foreach liberty,$(SLOW_LIBERTY),--lib $(liberty)) \
+	  --findings $(MUTANT_BUILD)/slice_$(1)/ref/original.findings -o $(MUTANT_BUILD)/slice_$(1)/ref/original.v \
+	  $(MUTANT_SLICE_SOURCES) > $(MUTANT_BUILD)/slice_$(1)/ref/original.log 2>&1
+	cd $(MUTANT_BUILD)/slice_$(1)/copy && $(SYNTH) ref --top $(mutant_slice_top_$(1)) \
+	  $(foreach liberty,$(SLOW_LIBERTY),--lib $(liberty)) --findings ../ref/mutant.findings \
+	  -o ../ref/mutant.v $(MUTANT_SLICE_SOURCES) > ../ref/mutant.log 2>&1
+	$(call mutant_job,slice_$(1),$(MUTANT_BUILD)/slice_$(1)/synthesis,$(MUTANT_BUILD)/slice_$(1)/ref/mutant.v,$(mutant_slice_top_$(1)))
+	$(call mutant_job,slice_$(1),$(MUTANT_BUILD)/slice_$(1)/original,$(MUTANT_BUILD)/slice_$(1)/ref/original.v,$(mutant_slice_top_$(1)))
+endef
+
+$(addprefix mutant-slice-proof-,$(MUTANT_SLICES)): mutant-slice-proof-%:
+	$(call mutant_slice_proof,$*)
+
+mutant-slice-proofs: $(addprefix mutant-slice-proof-,$(MUTANT_SLICES))
