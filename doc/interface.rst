@@ -176,7 +176,7 @@ Round robin for bank b takes the first requesting symbol at or after the bank's 
 
 An operation decided in cycle c reads its bank at the end of cycle c+1, registers the data at the end of cycle c+2, and writes (an update or a preload) at the end of cycle c+3. The bank's read returns the old data for a write at the same edge, so the value used in cycle c+3 is taken from the operations decided in cycles c-1 and c-2 to the same word, the later first, if they wrote, and else from the bank. An update leaving an equalizer at the end of cycle T0 is therefore written at the end of cycle T0+5, within the 7-cycle bound. The ``step`` value used is the one held in cycle c+3.
 
-The dropped-update counter adds the number of updates dropped in each cycle, and saturates at 2^24 - 1.
+The dropped-update counter adds the number of updates dropped in each cycle, and saturates at 2^24 - 1. A read that acts in cycle c (register bus: the request valid at the partition in cycle c-1) counts the drops of every decision cycle before c, and none of c.
 
 Register bus
 ------------
@@ -194,7 +194,7 @@ Port                    Dir Width Description
 ``reg_response_data``   out 24    read data, zero for a write
 ======================= === ===== ======================================
 
-A request valid in cycle c is registered by the partition at the end of cycle c. A plain register acts (is written, or read) in cycle c+1 and loads the response register at its end, so ``reg_response_valid`` is high in cycle c+2. The engine registers the response at the end of cycle c+2 and can issue its next request, registered at the end of cycle c+3, valid at the partition in cycle c+4. An address that holds no register reads zero and ignores writes.
+A request valid in cycle c is registered by the partition at the end of cycle c. A plain register acts (is written, or read) in cycle c+1 and loads the response register at its end, so ``reg_response_valid`` is high in cycle c+2. The engine registers the response at the end of cycle c+2 and can issue its next request, registered at the end of cycle c+3, valid at the partition in cycle c+4. An address that holds no register reads zero and ignores writes, and the bits above a register's width read zero.
 
 Equalizer registers:
 
@@ -241,15 +241,15 @@ Opcode Packet         Header fields                                             
 
 A preload's first data word carries the mean in bits 23:0 and its second the hit count in bits 15:0. Other bits are ignored.
 
-Every packet gets one response. Its first word is a status header with bit 31 set, the opcode in bits 30:27, the status in bits 26:24 and zero in bits 23:0. A status of 0 (OK) is followed by the packet's data words, each with bit 31 clear and the value in bits 23:0. A status of 1 (BUSY) or 2 (BAD) has no data words.
+Every packet gets one response. Its first word is a status header with bit 31 set, the opcode in bits 30:27, the status in bits 26:24 and zero in bits 23:0. A status of 0 (OK) is followed by the packet's data words, each with bit 31 clear, bits 30:24 zero and the value in bits 23:0. A status of 1 (BUSY) or 2 (BAD) has no data words.
 
-====== =================================================================================
+====== =================================================================================================================
 Status Cause
-====== =================================================================================
+====== =================================================================================================================
 0 OK   done
 1 BUSY write tap while a tap apply is pending, nothing written
-2 BAD  opcode 0 or 9 to 15, tap index TAPS or above, counter select 2 or 3, nothing done
-====== =================================================================================
+2 BAD  opcode 0 or 9 to 15, tap index TAPS or above, counter select 2 or 3, nothing done; BAD takes precedence over BUSY
+====== =================================================================================================================
 
 Both streams are registered at the ports. An accepted word enters an input buffer of two words, and response words leave from an output buffer of two words. While both sides are ready, each buffer passes one word a cycle.
 
@@ -286,7 +286,7 @@ read counter 0 read 0x01 of the update partition
 read counter 1 none, the top's discarded-word counter
 ============== ===============================================================
 
-The discarded-word counter is 24 bits wide and saturates.
+The discarded-word counter is 24 bits wide and saturates. A read counts every word discarded before its packet executes, including those that its own header abandoned.
 
 Tap apply
 ---------
