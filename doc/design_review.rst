@@ -105,7 +105,7 @@ The plan was reviewed against the requirements before design work began, by work
    * - S4
      - A tap apply that waits for a frame can mix two tap sets. While the apply waits through an idle, the write of a later set reaches the shadow taps before the copy, and the frame takes part of each set.
      - medium
-     - The apply is answered at once and kept pending. Tap writes are answered BUSY until its window set has left the top.
+     - The apply is answered at once and kept pending. Tap writes are answered BUSY until the window set that carries the apply has left stage W2.
      - bench run tap_change
    * - S5
      - The frame valid that arrives with its window is too late for every clock gate. It would have to cross a channel and reach the enables of every gate in four partitions within the cycle.

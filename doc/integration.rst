@@ -47,7 +47,7 @@ Reset
 
 The lane enters reset three cycles after ``rst_n`` is first sampled low, and leaves it three cycles after it is first sampled high. The first cycle out of reset is cycle 0. The lane then sweeps its memories for 128 cycles. In reset and during the sweep the ports are quiet: ``config_in_ready``, ``config_out_valid`` and ``decision_valid`` are low and ``sample_valid`` is ignored. The first access is in cycle 128, in which a configuration word is accepted and a presented frame starts the new history. Because the synchronizer may take either of two edges, the controller should wait for ``config_in_ready`` rather than count cycles.
 
-A reset abandons frames in flight, a packet in progress and a response in progress. The first decisions after a reset belong to the first frame presented from cycle 128, and they leave once a second frame has arrived. If the controller is not reset with the lane, data words of an abandoned packet that it offers after the sweep are discarded up to the next header and counted.
+A reset abandons frames in flight, a packet in progress and a response in progress. The first decisions after a reset belong to the first frame presented from cycle 128, and they leave once eleven later frames have arrived. If the controller is not reset with the lane, data words of an abandoned packet that it offers after the sweep are discarded up to the next header and counted.
 
 Configuration stream
 --------------------
@@ -62,7 +62,7 @@ A tap change is made in three steps:
 2. an apply-taps packet, answered at once, after which the first frame whose windows are issued next, and every later frame, use the new taps,
 3. optionally a read-tap packet of the active taps to confirm.
 
-Until the windows that carry the apply have been issued, a write-tap packet is answered BUSY and writes nothing (Interface and behaviour, section Tap apply). While the samples are idle the apply stays pending, so the controller retries a BUSY write once frames flow. Other packets are served while an apply is pending. The adaptation step resets to 6 and is set by a write-step packet.
+Until the window set that carries the apply has left stage W2, a write-tap packet is answered BUSY and writes nothing (Interface and behaviour, section Tap apply). While the samples are idle the apply stays pending, so the controller retries a BUSY write once frames flow. Other packets are served while an apply is pending. The adaptation step resets to 6 and is set by a write-step packet.
 
 Preload and readback packets reach one master entry each, with adaptation running. One takes about 20 cycles when the controller offers its words without gaps, so a preload of the whole table takes about 20,500 cycles (15 us). Two counters can be read: the updates dropped by the bank arbiters and the words discarded by the packet parser.
 
