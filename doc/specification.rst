@@ -18,32 +18,32 @@ The lane is a top level with five hardened partitions. Every level stays well un
    * - Level
      - Instances
      - Contents
-     - Cells, plan and synthesis
+     - Cells, plan and synthesis (run ``make signoff`` at ``2601e33``)
      - SRAMs
    * - ``luteq``
      - top
      - sample framing, decision collection, configuration engine, reset synchronizer, clock trunk, channel repeaters
-     - 18,000 and 7,009 own
+     - 18,000 and 7,281 own
      - none
    * - ``luteq_eq_tall``
      - ``u_eq0``, ``u_eq2``
      - ``luteq_eq`` in the tall outline
-     - 64,000 and 17,684 each
+     - 64,000 and 17,674 each
      - 10 ``fakeregfile_128x64`` each
    * - ``luteq_eq_wide``
      - ``u_eq1``, ``u_eq3``
      - ``luteq_eq`` in the wide outline
-     - 64,000 and 17,684 each
+     - 64,000 and 17,674 each
      - 10 ``fakeregfile_128x64`` each
    * - ``luteq_upd``
      - ``u_upd``
      - crossbar, 16 master banks, refresh sequencer
-     - 39,000 and 30,164
+     - 39,000 and 30,148
      - 16 ``fakeregfile_64x64``
    * - total
      -
      -
-     - 313,000 and 107,909
+     - 313,000 and 108,125
      - 56
 
 The four equalizers (EQ0 to EQ3) are one RTL module, ``luteq_eq``, with no parameter overridden. It is hardened twice because the kit's rows run in one direction only, so a partition can be mirrored or turned by 180 degrees but never by 90. The west and east arms of the floorplan need a tall outline and the south and north arms a wide one. ``luteq_eq_tall`` and ``luteq_eq_wide`` only instantiate ``luteq_eq``. Both are built by the same scripts and differ in outline, macro placement and pin edges.
